@@ -1,0 +1,80 @@
+// Hornbeam-SF shared definitions
+
+package hsf_pkg;
+
+  // sizing
+  localparam int WAYS       = 8;
+  localparam int MACROS     = WAYS / 2;
+  localparam int SETS       = 256;
+  localparam int SET_W      = 8;
+  localparam int ADDR_W     = 38;
+  localparam int TAG_W      = 30;
+  localparam int AGENTS     = 16;
+  localparam int AGENT_W    = 4;
+  localparam int ENTRY_W    = 48;
+  localparam int CODE_W     = 55;
+  localparam int WORD_W     = 128;
+  localparam int BANKS      = 4;
+
+  // bank queues
+  localparam int RSPQ_DEPTH = 16;
+  localparam int RSPQ_W     = 4;
+  localparam int VT_DEPTH   = 32;
+  localparam int VT_W       = 5;
+  localparam int WB_DEPTH   = 4;
+  localparam int CMD_FIFO   = 4;
+
+  // slice opcodes
+  localparam logic [1:0] OP_LOOKUP = 2'd0;
+  localparam logic [1:0] OP_ADD    = 2'd1;
+  localparam logic [1:0] OP_OWN    = 2'd2;
+  localparam logic [1:0] OP_REMOVE = 2'd3;
+
+  // entry states
+  localparam logic [1:0] ST_INVALID = 2'd0;
+  localparam logic [1:0] ST_SHARED  = 2'd1;
+  localparam logic [1:0] ST_UNIQUE  = 2'd2;
+
+  // walker commands on the bank's command port
+  localparam logic [1:0] CMD_INSERT = 2'd0;
+  localparam logic [1:0] CMD_EXPORT = 2'd1;
+  localparam logic [1:0] CMD_SWEEP  = 2'd2;
+  localparam logic [1:0] CMD_POISON = 2'd3;
+
+  // home bank with all four banks on
+  function automatic logic [1:0] home4(input logic [ADDR_W-1:0] addr);
+    logic [1:0] fold;
+    fold = 2'd0;
+    for (int i = 0; i < TAG_W / 2; i++) begin
+      fold = fold ^ addr[SET_W + 2 * i +: 2];
+    end
+    return fold;
+  endfunction
+
+  // survivor number with one bank gated
+  // Sum the base-4 digits, since 4 is 1 modulo 3, then fold the small sum.
+  function automatic logic [1:0] home3(input logic [ADDR_W-1:0] addr);
+    logic [5:0] digits;
+    logic [3:0] folded;
+    logic [2:0] small;
+    digits = 6'd0;
+    for (int i = 0; i < ADDR_W / 2; i++) begin
+      digits = digits + 6'(addr[2 * i +: 2]);
+    end
+    folded = 4'(digits[1:0]) + 4'(digits[3:2]) + 4'(digits[5:4]);
+    small = 3'(folded[1:0]) + 3'(folded[3:2]);
+    if (small >= 3'd6) begin
+      return 2'(small - 3'd6);
+    end
+    if (small >= 3'd3) begin
+      return 2'(small - 3'd3);
+    end
+    return small[1:0];
+  endfunction
+
+  // bank that serves survivor number n when bank g is gated
+  function automatic logic [1:0] survivor(input logic [1:0] gated, input logic [1:0] n);
+    return (n < gated) ? n : n + 2'd1;
+  endfunction
+
+endpackage
