@@ -1,0 +1,82 @@
+// Insert queue SRAM wrapper
+
+module hsf_sram_iq (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        we,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        re,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        bist_en,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic        bist_data,
+  output logic        bist_fail
+);
+
+  logic        bist_in_range;
+  logic        macro_wen;
+  logic [6:0]  macro_waddr;
+  logic [63:0] macro_wdata;
+  logic        macro_ren;
+  logic [6:0]  macro_raddr;
+  logic        bist_en_seen;
+  logic        compare_pending;
+  logic        compare_data;
+  logic        mismatch;
+
+  // The macro holds 128 words, so BIST runs on the lower half of the address range only.
+  assign bist_in_range = ~bist_addr[7];
+
+  // select functional or BIST access
+  assign macro_wen = bist_en ? (bist_write & bist_in_range) : we;
+  assign macro_waddr = bist_en ? bist_addr[6:0] : waddr;
+  assign macro_wdata = bist_en ? {64{bist_data}} : wdata;
+  assign macro_ren = bist_en ? (bist_read & bist_in_range) : re;
+  assign macro_raddr = bist_en ? bist_addr[6:0] : raddr;
+
+  fakeregfile_128x64 u_ram (
+    .rdata_out(rdata),
+    .raddr_in (macro_raddr),
+    .rclk     (clk),
+    .ren_in   (macro_ren),
+    .waddr_in (macro_waddr),
+    .wclk     (clk),
+    .wdata_in (macro_wdata),
+    .wen_in   (macro_wen),
+    .wmask_in ({64{1'b1}})
+  );
+
+  // track BIST reads into the compare cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_en_seen <= 1'b0;
+      compare_pending <= 1'b0;
+    end else begin
+      bist_en_seen <= bist_en;
+      compare_pending <= bist_en & bist_read & bist_in_range;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_data <= bist_data;
+  end
+
+  // compare every read bit with the expected value
+  assign mismatch = compare_pending & (rdata != {64{compare_data}});
+
+  // keep the fail bit until the next BIST run starts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_fail <= 1'b0;
+    end else if (bist_en & ~bist_en_seen) begin
+      bist_fail <= 1'b0;
+    end else if (mismatch) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule
