@@ -306,10 +306,11 @@ A line that is exported but not yet inserted is still found in bank g, so
 the filter may report a sharer that has since left, and never misses one.
 
 The epoch closes when the walker has received every exported set, the insert
-queue and the banks' command FIFOs are empty and every insert is
-acknowledged. The top then drops the epoch bit, so that no new secondary
-lookup starts, and waits until no secondary lookup is outstanding and bank g
-has no back-invalidation outstanding. The close then sets ``REBUILD_CYCLES``
+queue and the banks' command FIFOs are empty and every insert and poison
+command is acknowledged. The top then drops the epoch bit, so that no new
+secondary lookup starts, waits until every bank holds the new map, and then
+waits until no secondary lookup is outstanding and bank g has no
+back-invalidation outstanding. The close then sets ``REBUILD_CYCLES``
 to the number of cycles from the acceptance of the REBUILD write and raises
 the rebuild-done interrupt.
 
@@ -327,9 +328,12 @@ A gated bank comes back in four steps.
    that homed its line (H3) and merges the result. The walk must not start
    before step 2 is complete, because a survivor's entry that is updated
    after it was copied would not reach bank g.
-4. The epoch closes under the same conditions as for a rebuild. The walker
-   then sweeps the survivors, removing every entry whose H4 is g, and raises
-   the rejoin-done interrupt.
+4. The epoch closes under the same conditions as for a rebuild, except that
+   the last wait is for the survivors' victims: no survivor may still hold an
+   outstanding back-invalidation of a line whose H4 is g, because after the
+   close no lookup of such a line reaches a survivor's victim table. The
+   walker then sweeps the survivors, removing every entry whose H4 is g, and
+   raises the rejoin-done interrupt.
 
 The rebuild of a full bank (2,048 valid entries) takes less than 2,500 cycles
 with no other traffic and less than 4,000 with LOOKUPs at half of each
@@ -410,7 +414,8 @@ passes a two-stage synchroniser in its own clock domain.
        and every bank. Each bank then clears its 256 sets (256 cycles) with
        ``req_ready`` low. A sequencer whose ``pwr_ack`` is high goes to OFF
        and keeps its clamps on until a POWER_ON; the others go through PRESET
-       and INIT. Requests accepted before the reset get no response. The
+       and INIT. While ``rst_n`` is in effect, ``pwr_req`` follows
+       ``pwr_ack``, so a rail that is off stays off. Requests accepted before the reset get no response. The
        register domain keeps running; COMMAND writes get SLVERR until the
        core domain is out of reset and every powered bank has finished its
        clear.
@@ -631,7 +636,7 @@ the slice port above, ``xb_`` the crossbar, ``ctl_`` the map and status,
      - one pulse for each counted error
    * - ``ctl_insert_ack``
      - out
-     - one pulse for each insert or sweep completed
+     - one pulse for each insert, sweep or poison command completed
    * - ``ctl_poison_clear``
      - in
      - clears the bank's poison marks
@@ -701,4 +706,5 @@ Walker commands
        H4 equals the class, and is acknowledged at R4
    * - POISON
      - marks set ``addr[7:0]`` as poisoned for lines whose H4 equals the
-       class; a bank's marks share the class of the latest POISON
+       class; a bank's marks share the class of the latest POISON. It is
+       acknowledged once the mark is set

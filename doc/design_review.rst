@@ -1,0 +1,233 @@
+Hornbeam-SF design review
+=========================
+
+The plan was reviewed against the block's targets before any design work, by
+working concrete cases through it and recomputing its budgets. Every finding
+below was fixed in the plan, and *Hornbeam-SF specification* describes the
+design with the fix. Bench runs are named as ``+test=NAME`` of
+``hsf_top_tb``.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The eight entries of an exported set share one set index, and about
+       2.7 of them land in one set of each survivor. With a set-conflict wait
+       and no forwarding, each waited about 5 cycles for the previous write,
+       and a full-bank rebuild took 3,000 to 3,270 cycles idle (limit 2,500)
+       and 3,990 to 4,650 loaded (limit 4,000).
+     - high
+     - R3 forwards the newest word of its set from the write buffer. Only a
+       request one cycle behind a changing request to its set waits, for one
+       cycle. The slice port ranks above inserts, which keep one slot in
+       four.
+     - ``+test=rebuild_idle`` and ``+test=rebuild_loaded`` with all 8 ways of
+       the departing bank valid, counting same-set waits
+   * - 2
+     - ADDs to a new set every cycle. A changing request needs four macro
+       reads and one write, and four single-port macros without a write mask
+       give four accesses a cycle. No schedule serves one such request a
+       cycle.
+     - high
+     - No change to the design. "One lookup or update per cycle" is read as
+       one set read or one word write a cycle, the macros' own rate, and the
+       reading is stated in the specification and the interface.
+     - ``+test=workload``, with runs of lookups, of changing requests and of
+       a mix, printing accepted lookups and updates a cycle and the share of
+       slots used
+   * - 3
+     - ADD of a line in cycle 0 and LOOKUP of it in cycle 1 on an idle bank.
+       The LOOKUP waited for the write of the ADD and was answered after 9
+       cycles (limit 6).
+     - high
+     - Forwarding as in 1. The LOOKUP waits one cycle and is answered in 6.
+     - ``+test=collide`` (ADD then LOOKUP on one line and on one set), and
+       the maximum lookup latency over ``+test=workload``
+   * - 4
+     - Just before a quiesce, an OWN at bank g evicts V and the fabric is slow
+       to complete its BI. The epoch closed and bank g was reset with the BI
+       outstanding, so a later snoop to V missed its holder. A late
+       completion could also free a newer victim after power-up.
+     - high
+     - The epoch closes only when bank g has no BI outstanding, counted for
+       each origin bank in the top.
+     - ``+test=review``, holding the completions of bank g for 5,000 cycles
+       and looking V up after the close and again after a power cycle
+   * - 5
+     - A double-bit error in way 1 of a word, then an ADD that writes way 0.
+       R4 re-encoded the bad bits of way 1 with a valid code, and the error
+       and a sharer vanished. An uncorrectable entry could also be evicted,
+       read as invalid or exported with a wrong address.
+     - high
+     - The uncorrectable flag is carried to R4, and a write keeps the stored
+       bits of that entry. The entry is never allocated over, chosen as a
+       victim or read as invalid. Exporting it poisons its set index for the
+       moving lines in all survivors. Corrected words are written back.
+     - ``+test=ecc``, injecting two errors into way 1, then a partner ADD, an
+       eviction attempt and a rebuild, each followed by a LOOKUP that must
+       return ``rsp_error``
+   * - 6
+     - ``clk_reg`` was divided inside the top, so the SoC's AXI master could
+       run in the other phase. An input 890 ps after its edge then arrived
+       1,778 ps after the reference edge, past the capture edge at 1,776 ps.
+     - high
+     - ``clk_reg`` is an input from the SoC's clock controller, declared as a
+       generated clock of ``clk`` on its port, and the AXI ports are timed
+       against it at the boundary.
+     - the signoff run (each ``axi_`` port against ``clk_reg`` in all
+       functional modes), and ``+test=resets`` with a core reset alone in
+       mid-traffic on the AXI port
+   * - 7
+     - In scan shift the flops of the sequencers carry pattern bits. A
+       pattern that decodes to OFF_REQ raised ``pwr_req``, so the regulator
+       could switch a bank rail off in mid-pattern. Raising ``test_mode``
+       with a bank off released its clamps onto an unpowered bank.
+     - high
+     - ``pwr_req`` and the bank input forcing are held off while
+       ``test_mode`` is high, and test mode is entered only with every bank
+       on.
+     - the project's scan shift simulation, which checks that ``pwr_req``
+       stays low through every chain
+   * - 8
+     - In a rejoin, the dual lookups of bank g go to three different
+       survivors. Two results left their banks in the same cycle and met on
+       one unregistered return, or came back out of order and were merged
+       into the wrong response. The copies in the survivors also stayed
+       valid for ever.
+     - high
+     - Each bank has its own secondary-result bus to every other bank. A
+       secondary lookup carries the requester's response-queue index, and
+       the merge goes by that index. After the rejoin epoch closes, the
+       walker sweeps the survivors.
+     - ``make model`` (the pipeline model with two answering banks), and
+       ``+test=rejoin`` with bursts of updates on the migrating sets
+   * - 9
+     - The victim table holds 31 entries. Two allocating misses pass R1 in
+       consecutive cycles and both see a free entry. The second victim
+       finds none at R4.
+     - high
+     - R1 reserves a victim-table entry and a write-buffer entry for each
+       ADD, OWN and insert, and R4 releases what it did not use.
+     - assertions on both structures in the bank, and ``+test=collide``
+       with back-to-back allocating misses while BI completions are held
+       back
+   * - 10
+     - The regions add up to 4 x 154 + 45 + 4 x 8 = 693 um against a 620 um
+       die, and the bump map needed 26 sites where 24 fit.
+     - medium
+     - The outline is derived from the row of regions, about 675 x 135 um
+       with banks of about 148 x 110 um, which holds 26 sites.
+     - the project's floorplan check, comparing the die with the regions and
+       the bumps with the sites
+   * - 11
+     - The crossbar bus of bank 0 is about 347 wires, but an 8 um south band
+       holds about 291 horizontal tracks on M4 and M6 before power and pin
+       access.
+     - medium
+     - The buses of banks 0 and 3 are split between the north and south
+       bands, each at most 10 um high and sized at about 25 tracks a micron.
+     - the project's floorplan check (band heights), and the routing of the
+       signoff run with no overflow in the bands
+   * - 12
+     - At 1.25 times peak power, macro power alone puts 10 mW on each
+       ``VDD_Bn`` bump and 15 mW on each ``VSS`` bump, against about 4 mW a
+       bump in a kit design that measured 1.3 to 2.7%. Scaled, each rail
+       missed 3%.
+     - high
+     - ``VDD`` is kept off the M8 and M9 over the banks, each bank region
+       has three ``VDD_Bn`` and three ``VSS`` bumps, feed points cover each
+       bump's pad, and the bump rows fill the strip's height. The limit is
+       split 0.6% in the bank and 1.8% in the top at the peak workload.
+     - the ``ir`` check of the signoff run on each rail, with the real bump
+       map
+
+Lesser points were taken into the plan as well:
+
+- The BI queue is single-port and supplies at most one BI every two cycles,
+  and a bypass serves victims that it cannot supply.
+- The register write that starts a rebuild is answered only when every bank
+  holds the new map.
+- The epoch close counts the entries received and the inserts acknowledged.
+- A core reset while a bank is off keeps that bank's clamps on.
+- The bank's grid stays on M1 to M6, to keep to the layer rule.
+- The path from R1 to the macro pins leaves room for about 50 ps of hold
+  buffering.
+
+Cases from a second review
+--------------------------
+
+A second review of the plan gave five more cases. Each rule below is part of
+the specification, and the status shows whether its test has passed on the
+design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 7 27 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Rule
+     - Covered by
+     - Status
+   * - 1
+     - In a rejoin the old home is a live survivor. An ADD that reaches it
+       after its set was exported updates only the survivor, whose copy is
+       then swept. Bank g misses the new sharer.
+     - high
+     - The rejoin starts in two phases. The walk begins only with a second
+       register write, once the lines are rehomed and the survivors have
+       answered all earlier requests.
+     - ``+test=rejoin`` with an ADD to a migrating line between the two
+       writes, and ``make model``
+     - open
+   * - 2
+     - Snoops to one migrating line every five cycles keep a secondary lookup
+       outstanding at all times. The epoch bit was to drop only when that
+       count was zero, and the rebuild never ended.
+     - high
+     - The epoch bit drops once all inserts are acknowledged and the queues
+       are empty. Outstanding secondary lookups and BIs are awaited after
+       that.
+     - ``+test=review``, with a LOOKUP of one migrating line every five
+       cycles through the close, and ``make model``
+     - open
+   * - 3
+     - With full survivors every insert evicts a victim. Once the BI queue
+       holds any, it passes one BI every two cycles, and the rebuild takes
+       about 3,900 cycles (limit 2,500).
+     - high
+     - A new victim goes straight to the fabric in any cycle in which the
+       queue macro supplies none. Both rebuild runs use full survivors.
+     - ``+test=rebuild_idle`` and ``+test=rebuild_loaded`` with full
+       survivors
+     - open
+   * - 4
+     - An uncorrectable entry in a survivor cannot be copied in a rejoin, and
+       bank g returns without the survivors' poison marks. After the close a
+       held line in that set reads as a clean miss.
+     - high
+     - Before the rejoin epoch closes, bank g marks the set of every
+       uncorrectable entry exported, and receives the survivors' uncleared
+       marks for its lines.
+     - ``+test=rejoin`` with an uncorrectable entry and an earlier mark, and
+       ``make model``
+     - open
+   * - 5
+     - Two REMOVE hits, three ADDs and two LOOKUPs to different sets on
+       consecutive cycles. Only the ADDs reserved, and the last ADD found
+       the write buffer full at R4, where its write was lost.
+     - high
+     - R1 reserves a write-buffer entry for REMOVE and SWEEP too. A scrub
+       takes only a free, unreserved entry and is otherwise dropped.
+     - ``+test=collide`` with that sequence, and the write-buffer assertion
+     - open

@@ -1,0 +1,895 @@
+Hornbeam-SF specification
+=========================
+
+Hornbeam-SF is the snoop filter of the GPU L2. It records which of 16 coherent
+agents (CPU clusters and I/O caches) hold each line homed in the L2, and when
+an L2 slice is gated it moves that slice's lines to the surviving banks while
+the other slices keep snooping. The block is built in ASAP7 at 1.125 GHz as
+four identical hardened bank partitions and a top level, about 94,000 placed
+instances and 18 SRAM macros, in one strip between the L2 slice row and the
+coherent fabric.
+
+What you see at the ports and registers, and every figure that a test needs,
+is given in *Hornbeam-SF interface*.
+
+Design
+------
+
+A slice request enters the bank under its slice, which looks up the set,
+updates it and answers in request order. A victim of an allocation goes
+through the BI queue in the top to the fabric. When a slice is gated, the
+walker in the top reads the bank under that slice, sends each entry through the insert queue and
+the crossbar to its new home, and the crossbar carries secondary lookups from
+the new homes back to the old one until the move is complete.
+
+Levels, names and macros
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Name
+   * - Bank partition, hardened once and placed four times
+     - ``hsf_bank``, instances ``u_bank0`` to ``u_bank3``
+   * - Top level
+     - ``hsf_top``
+   * - Bank SRAM, four a bank, two ways each
+     - ``fakeram_256x128``, 16.72 x 84.0 um, pins on one long edge on M4
+   * - Insert queue, two-port
+     - ``fakeregfile_128x64``, 8.36 x 33.6 um
+   * - Back-invalidation (BI) queue, single-port
+     - ``fakeram7_128x64``, 16.72 x 21.6 um
+   * - Wrappers
+     - ``hsf_sram_*``, ``hsf_clock_gate``, ``hsf_clock_mux``, ``hsf_sync``
+   * - Supplies
+     - ``VDD`` (top, always on), ``VDD_B0`` to ``VDD_B3`` (bank rails),
+       ``VSS`` (shared)
+
+Every SRAM, clock gate, clock mux and synchroniser is instantiated through its
+wrapper. The kit's simulation models of the 128x64 macros are wrong or empty,
+so the project keeps its own model of each macro.
+
+The bank identity ``ctl_bank_id`` is an input tied in the top, because a
+hardened block cannot take a parameter override. The associativity is the
+sizing parameter of the design. It is 8 ways (four macros a bank) at first,
+and 6 or 10 ways (three or five macros) are accepted after trial synthesis.
+The macro count and the rebuild limits scale with it, and the choice is
+recorded in the run records in ``runs/``.
+
+Lines, entries and homes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank holds 256 sets of 8 ways. The set index is ``addr[7:0]`` and the tag is
+``addr[37:8]``. An entry therefore holds the whole line address, and any line
+can be recorded in any bank, which lets the walker move a line to a bank that
+did not home it.
+
+An entry has a 30-bit tag, a 16-bit presence vector and a 2-bit state
+(invalid, shared, unique), 48 bits in all, and a (55,48) SEC-DED code adds 7
+check bits. Ways 2j and 2j+1 share one 128-bit word of macro j. An all-zero
+word decodes as two invalid entries with a correct code, and a bank is
+cleared by writing zeros. The bit layout is given in the *Errors* section of
+*Hornbeam-SF interface*.
+
+With all four banks on, the home bank H4 is the 2-bit XOR fold of
+``addr[37:8]``, which is the L2's own homing function. With bank g gated, a
+line whose H4 is g is homed at survivor H3 = ``addr mod 3``, counted in
+increasing bank order over the three other banks. Other lines keep their
+home, and only a quarter of the lines move. The RTL computes H3 by summing the
+base-4 digits of the address, because 4 is 1 modulo 3.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+Each bank runs a six-stage pipeline on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - R0
+     - handshake, request into the input register of the bank
+   * - R1
+     - slot arbitration, set-conflict check, migration check (H4 against the
+       gated bank), write-buffer and victim-table reservation, SRAM address
+   * - R2
+     - SRAM read of all four macros (0.218 ns from the typical-only model,
+       an estimate), syndromes of the eight entries
+   * - R3
+     - correction, forwarding from the write buffer, tag compare, victim-table
+       search
+   * - R4
+     - way selection, merge, new word and its code into the write buffer,
+       response register
+   * - R5
+     - response at the port, through the clamp in the top
+
+A request without contention is answered in 5 cycles, against the limit of 6.
+A LOOKUP reads its set and changes nothing. A request that changes its entry
+costs a set read and a word write, because two entries share a word and the
+macros have no write mask.
+
+The requirement that a bank "serves one lookup or update per cycle" is read as
+one lookup (a read of all ways of a set) or one update (a write of one word)
+a cycle, which is the rate of the single-port macros themselves. A changing
+request needs four macro reads and one write, five accesses against the four
+that the macros give in a cycle, and no schedule can serve one changing
+request a cycle. A stream of LOOKUPs is served at one a cycle and a stream of
+changing requests at one every two cycles. The *Throughput* section of
+*Hornbeam-SF interface* states this reading at the port.
+
+Each cycle the macros do one read or one write, and R1 gives that slot by
+fixed priority:
+
+1. the clear after reset or BIST,
+2. the write buffer, when it is full,
+3. secondary lookups,
+4. the slice port,
+5. walker commands (inserts, exports and sweeps), which receive at least one
+   slot in four while they wait.
+
+Write buffer and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+New words wait in a 4-entry write buffer, where writes to the same word merge,
+and are written in slots that no read uses. R3 takes the newest word of its
+set from the write buffer in place of the data read from the macro. A
+request therefore does not wait for an earlier write to its set to reach the
+macro. The
+one exception is a request one cycle behind a changing request to the same
+set. Its R3 falls in the same cycle as the R4 of the earlier request, before
+the new word is in the buffer, so R1 holds it for one cycle and it is answered
+in 6. Without this
+forwarding a LOOKUP behind an ADD to the same line took 9 cycles, and a
+rebuild missed its limit.
+
+R1 reserves the resources that R4 may need, because R4 cannot stall:
+
+- a write-buffer entry for each request or command that may write its word
+  (ADD, OWN, REMOVE, INSERT and SWEEP),
+- a victim-table entry for each ADD, OWN and INSERT.
+
+R4 releases whatever it did not use. A request that cannot reserve waits at R1,
+and a full write buffer takes the next slot to drain. A corrected word is
+written back (a scrub) only into a free entry that no request has reserved,
+and is otherwise dropped, since the next read of the set corrects it again.
+Without the reservation for REMOVE and this rule for scrubs, their words could
+fill the buffer under a reserved ADD, whose write would then be lost at R4.
+
+An uncorrectable entry carries its flag from R3 to R4. A write of its word
+keeps the stored 55 bits of that entry unchanged, and the entry is never
+allocated over, chosen as a victim or read as invalid. Its effect at the port
+is given in *Hornbeam-SF interface*.
+
+Victims and back-invalidation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Allocation takes the first invalid way, or else the way chosen by the rotating
+pointer of the bank, and sends the old entry to the BI queue as a victim. The
+victim also goes into the 32-entry victim table of its bank, which R3 searches
+for each primary and secondary lookup and ORs into the result. Its entry is
+freed when the top returns the completion for that victim. A victim thus
+stays visible until the fabric has invalidated its holders.
+
+The BI queue cannot overflow, because its 128 entries match the four tables
+of 32. An allocation that cannot reserve a table entry waits at R1.
+This wait cannot deadlock, because the fabric completes a back-invalidation
+without waiting for any filter request.
+
+The top records the origin (bank and victim-table entry) of each issued BI in
+issue order, routes each ``fab_bi_done`` pulse back to that origin and counts
+the BIs outstanding for each bank. The BI queue macro is single-port and
+supplies at most one BI every two cycles. In any cycle in which the macro
+supplies none and a fabric credit is free, a newly arrived victim goes
+straight to the fabric port, even when the queue is not empty. This bypass
+lets the port issue one BI a cycle while victims keep arriving, which a
+rebuild into full survivors needs (see `Rebuild time`_). BIs are therefore not
+issued in eviction order.
+
+Rebuild and dual lookup
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A rebuild starts with a register write. The top broadcasts the new map (bank g
+gated, epoch open) to the banks and answers the write only when all four
+report that they hold the map. The L2's lines are therefore rehomed only
+after all four banks hold the new map.
+
+The walker then sends EXPORT commands to bank g, one set at a time. Bank g
+reads the set once, corrects it and streams its valid entries on its export
+port, one a cycle. The walker computes each entry's new home from H3 and
+writes the entry to the insert queue. The crossbar pops one entry a cycle into
+the command FIFO of the survivor (4 entries, with credits). An INSERT merges
+its presence into a hit entry or allocates, as a slice request would. Bank g is
+only read, and its entries stay valid until the epoch closes. An uncorrectable
+entry leaves bank g as its set index alone, and the walker then marks that
+set as poisoned, for lines whose H4 is g, in all three survivors.
+
+While the epoch is open, a survivor that receives a request whose H4 is g also
+sends a secondary lookup to bank g and merges the result into its own before
+it answers. Every operation on a migrating line does this, and a line that
+has been exported but not yet inserted is still found in bank g. Because
+updates act on the new home only, a stale sharer can survive the merge of a
+later insert.
+The filter may report too many sharers and must never miss one.
+
+The secondary lookup carries the index of the requester's response-queue
+entry, and the result is merged by that index. Each bank has its own
+secondary-result bus to each of the other three banks. Results from
+different banks never meet on one wire and need no ordering between them.
+
+.. list-table:: Dual lookup from bank 0 to bank 3
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - 1
+     - bank 0 R1 finds H4 = 3 and registers the secondary lookup at its
+       boundary
+   * - 2
+     - wire to the top, crossbar arbitration register
+   * - 3
+     - wire to bank 3, its command input register
+   * - 4 to 7
+     - bank 3 R1 to R4, secondary result registered at its boundary
+   * - 8
+     - result over the point-to-point bus through the top, about 490 um of
+       repeated wire without a register, into the merge and response register
+       of bank 0
+   * - 9
+     - response at the port
+
+This gives 9 cycles against the limit of 10. Bank 0 holds its own result from
+cycle 4 in its response queue, and later responses wait behind it to keep
+request order. The single unregistered cycle is budgeted in
+`Secondary result`_.
+
+The epoch closes in two steps, in this order:
+
+1. When the walker has received all exported sets, the insert queue and the
+   command FIFOs are empty and all inserts are acknowledged, the top drops the
+   epoch bit and waits until all banks report the new map. From then on no
+   new secondary lookup starts.
+2. The top then waits until no secondary lookup is outstanding and bank g has
+   no BI outstanding. Only then does it isolate bank g (or, in a rejoin, sweep
+   the survivors).
+
+The bit must drop before the count of secondary lookups is awaited. With the
+opposite order, snoops to one migrating line every few cycles keep a secondary
+lookup outstanding at all times, so the count never reaches zero and the
+rebuild never ends. The wait for the BIs of bank g keeps a victim that bank g
+evicted just before the quiesce visible until its holders are invalidated.
+The rebuild time is counted from the register write to the close.
+
+Rejoin
+~~~~~~
+
+A gated bank returns empty after its power-up and then takes its lines back
+by the same walker in the other direction. The walker reads each survivor in
+increasing bank order and copies each entry whose H4 is g into bank g. While
+the rejoin epoch is open, bank g sends a secondary lookup for each request to
+the survivor that homed the line (H3) and merges the result.
+
+The rejoin starts in two phases, each with its own register write. The first
+write broadcasts the map and is answered once all banks hold it. Software
+then rehomes the lines whose H4 is g to slice g and waits until the survivors
+have answered all earlier requests to them. Only the second write starts the
+walk. In a rebuild the old home is a quiesced slice, but in a rejoin it is a
+live survivor, and an update that reached the survivor after its set was
+copied would never reach bank g and would be swept away with the survivor's
+copy.
+
+An uncorrectable entry cannot be copied, because its address is unknown. When
+the rejoin walk exports one, bank g marks that set index as poisoned for lines
+whose H4 is g. Each survivor's uncleared marks for H4 = g are also exported
+and copied into bank g. Both happen before the rejoin epoch closes, so that a
+line held in a damaged or marked set never reads as a clean miss in bank g.
+
+The rejoin epoch closes in the same two steps as a rebuild, with one
+difference in step 2. Because the old homes are now the survivors, the top
+also waits until no survivor holds a victim whose H4 is g in its victim table. A
+victim that left a survivor's set before that set was copied is seen only
+there. The number of such victims is bounded, because no new line with H4 = g
+reaches a survivor after the rehoming. After the close the walker sweeps the
+survivors, removing the entries whose H4 is g.
+
+Power sequencing and clamps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank rail is switched by the package regulator through ``pwr_req`` and
+``pwr_ack``. The top has one sequencer a bank. Going down, it passes through
+MIGRATE (the walk), DRAIN (the second step of the epoch close), ISOLATE
+(clamps on), RESET, OFF_REQ and OFF. Coming up, it passes through ON_REQ, PRESET and INIT,
+and the bank returns empty. The states, their codes and durations are listed
+in the *Power sequencing* section of *Hornbeam-SF interface*.
+
+Every bank output enters the top through a clamp, an AND gate beside the pin
+whose other input is the inverted isolation enable. The enable is
+``iso & ~test_mode``, so that scan chains through the banks stay connected in
+test mode. A clamped output is low, which holds the valids, readies and
+credits of an isolated bank low. The library has no isolation cell. The
+clamps are therefore ordinary cells, and the UPF names them as the isolation strategy of each bank
+domain. The top drives the inputs of a bank low while it is off.
+
+The clamps are released a fixed number of cycles after the reset of the bank is
+released, and the bank keeps its valids and readies low until its clear is
+done. Nothing from the bank is seen before it is ready. A core reset while
+a bank is off keeps the clamps of that bank on until its power-up has run.
+
+While ``test_mode`` is high, ``pwr_req`` and the input forcing are held off.
+Shifting a pattern through the sequencers' flops therefore cannot switch a
+rail. Test mode is entered only with every bank on, because releasing the
+clamps of an unpowered bank would let its unknown outputs into the top.
+
+Other top-level units
+~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar carries the commands of the walker to the banks, the exported entries
+back to the walker, the secondary lookups between banks and the victims to the
+BI queue. Every link is registered at both ends, except the secondary results,
+which take the point-to-point buses described above.
+
+The memory BIST controller runs March C- on all 18 macros from a register
+command. It drives a shared bus (address, data background, operation and
+compare strobe) to the SRAM wrappers of the four banks and to the two macros
+of the top. Each wrapper compares its own read data and keeps a sticky fail
+bit for each macro. BIST destroys the contents, and each bank clears itself
+afterwards.
+
+The AXI4-Lite slave runs on ``clk_reg`` and holds control, status, the
+rebuild and power commands, the error counters and poison marks of each bank,
+BIST control and results, the cycle count of the last rebuild and the
+interrupt enables. The register map is given in *Hornbeam-SF interface*.
+
+Test
+~~~~
+
+Every flop is a scan flop. No ASAP7 scan flop has an asynchronous reset, so
+every reset in the design is synchronous. Clock gates are ICGx1 cells with
+their SE pin on ``scan_en``. There are 20 scan chains, four in each bank and
+four in the top. Each chain starts and ends at a top-level port, and no
+chain crosses between partitions.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - Port
+     - Period
+     - Definition
+   * - ``clk``
+     - ``clk``
+     - 0.888 ns
+     - core clock, 1.125 GHz
+   * - ``clk_reg``
+     - ``clk_reg``
+     - 1.776 ns
+     - generated clock of ``clk``, divided by two, defined on its own port
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 10 ns
+     - scan shift, asynchronous to both functional clocks, defined at the
+       bank on its ``clk`` pin
+
+The SoC's clock controller divides ``clk`` by two and delivers ``clk_reg`` at
+its own port. The rising edges of ``clk_reg`` coincide with every second
+rising edge of ``clk``. The constraints declare it as a generated clock of
+``clk`` on that port, and paths between the two clocks are timed as
+synchronous. The register clock is not divided inside the block because the
+SoC's AXI master runs on the controller's divided clock. A divider in the top
+could start in the other phase, and an AXI input arriving 890 ps after the
+master's edge would then reach the block 888 + 890 = 1,778 ps after its own
+reference edge, past the capture edge at 1,776 ps. With ``clk_reg`` taken at
+the port, the AXI budgets count from the edge that the master uses.
+
+A clock mux (``hsf_clock_mux``) at the root of the ``clk`` tree and another at
+the root of the ``clk_reg`` tree select ``scan_clk`` while ``test_mode`` is
+high. Because both trees shift on the same clock, a chain in the top can
+hold flops of both domains. The banks take their ``clk`` pin from the muxed core tree.
+
+Groups of flops that load together, such as an entry of the victim table, the
+write buffer or the response queue, are clocked through ``hsf_clock_gate``.
+Flops and the clock tree use LVT cells, and SLVT cells are used only where
+timing repair needs them, for at most 25% of the instances.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Both
+are asynchronous inputs, each passed through a two-stage synchroniser
+(``hsf_sync``) in its own domain, and the flops behind them have a synchronous
+reset or none. Each bank takes its own reset from its sequencer in the top, so
+a bank can be reset while the others run. The effect of each reset alone,
+its minimum length and the behaviour of the ports around it are given in the
+*Resets* section of *Hornbeam-SF interface*.
+
+Floorplan
+---------
+
+The floorplan follows the data flow along the strip. Slice requests enter from
+the north over their own bank, the crossbar and queues sit in the middle, and
+the fabric and register ports leave to the south under the top section. All
+sizes in this section are estimates from the planned cell counts, and the
+outline is recomputed at RTL freeze from the synthesised cell area.
+
+Row of regions
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Region, west to east
+     - Width (um)
+     - Contents
+   * - Bank 0, orientation R0
+     - 148
+     - ``u_bank0``
+   * - Channel
+     - 8
+     - clamps and repeaters for the crossbar pins of bank 0
+   * - Bank 1, R0
+     - 148
+     - ``u_bank1``
+   * - Channel
+     - 8
+     - clamps and repeaters for bank 1
+   * - Top section
+     - 45
+     - crossbar, walker, both queues, BIST, registers, sequencers, root
+       clock muxes
+   * - Channel
+     - 8
+     - clamps and repeaters for bank 2
+   * - Bank 2, MY
+     - 148
+     - ``u_bank2``
+   * - Channel
+     - 8
+     - clamps and repeaters for bank 3
+   * - Bank 3, MY
+     - 148
+     - ``u_bank3``
+
+A north band and a south band of the top, each at most 10 um high, run along
+the whole strip above and below this row. The north band holds the slice port
+buffers and clamps and half of the crossbar buses of banks 0 and 3. The south
+band holds the other half of those buses with their repeaters. Banks 2 and 3
+are mirrored so that the crossbar pins of each bank face the top section.
+
+Bank
+~~~~
+
+Inside a bank the four macros stand upright in two facing pairs, with their
+pins turned toward an ECC and compare column between them. From west to east
+in R0 the row is macro 0 (MY), column A, macro 1 (R0), macro 2 (MY), column B
+and macro 3 (R0). Each column corrects and compares the 256 read bits of its
+pair, which keeps the 512 read bits a cycle on short wires. The control logic (request pipeline, write buffer, victim table,
+response queue, command FIFO, export engine and poison map) sits on the
+crossbar side, under the slice pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Interface
+     - Level
+     - Edge
+   * - ``slcN_`` (67 pins each)
+     - top
+     - north, over bank N
+   * - ``fab_``, ``axi_``, ``pwr_``
+     - top
+     - south, under the top section
+   * - clocks, resets, ``scan_``, ``test_mode``
+     - top
+     - south, under the top section, beside the root clock muxes
+   * - ``slc_``
+     - bank
+     - north, above the control logic
+   * - ``xb_``, ``ctl_``, ``bist_``, ``scan_``, ``clk``, ``rst_n``
+     - bank
+     - the edge facing the top section (east in R0)
+
+Bands and channels
+~~~~~~~~~~~~~~~~~~
+
+Because M7 is vertical and the banks use only M1 to M6, no top signal can
+run east to west over a bank. The crossbar buses of banks 1 and 2 enter the top section
+directly across their channel. The buses of banks 0 and 3 run along their
+channel, split between the north and south bands, and cross the neighbouring
+bank in the bands. The band heights and channel widths are derived
+in `Bands and channels from wire counts`_.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Level
+     - Signals
+     - Power
+   * - ``hsf_bank``
+     - M1 to M6
+     - own grid on M1 to M6, supply pins on M6 straps
+   * - ``hsf_top``
+     - M1 to M7, M7 vertical
+     - M7 straps over each bank to its M6 pins, M8 and M9 for each rail
+
+Power grid
+~~~~~~~~~~
+
+Each bank builds its own grid on M1 to M6. The top adds M7 straps over each
+bank to reach the M6 supply pins, and builds M8 and M9 over each bank for that
+bank's rail and ``VSS``. ``VSS`` is shared by all five domains and joined in
+metal. ``VDD`` is kept off the M8 and M9 over the banks wherever it can be,
+and reaches the bands and channels along the bands from the bumps over the top
+section. This leaves the narrow M8 and M9 area over each bank to the two
+nets that carry the current of that bank.
+
+Bumps
+~~~~~
+
+Bumps are on a 50 um pitch in as many rows as the strip's height holds. Each
+bank region has three ``VDD_Bn`` bumps and three ``VSS`` bumps, and the top
+section has the ``VDD`` bumps. The IR analysis feeds each net at its bumps,
+with several feed points on the straps under the pad of each bump. The counts are
+derived in `Bump sites`_, and the project's floorplan check compares the bumps
+with the sites.
+
+Sizes and margins
+-----------------
+
+The figures derived in this section are estimates, because they rest on the
+planned cell counts, the typical-only SRAM models or the estimated power of
+the macros. The limits they are compared with are the specification's.
+Measured figures are in the run records in ``runs/``.
+
+Bank area
+~~~~~~~~~
+
+Utilisation is standard-cell area plus macro area over the core area, as the
+sign-off placement check measures it. With 20,000 placed instances at about
+0.14 um\ :sup:`2` each and four macros of 16.72 x 84.0 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Standard cells, 20,000 x 0.14 um\ :sup:`2`
+     - 2,800 um\ :sup:`2`
+   * - Macros, 4 x 16.72 x 84.0 um\ :sup:`2`
+     - 5,618 um\ :sup:`2`
+   * - Core at 52%, (2,800 + 5,618) / 0.52
+     - 16,190 um\ :sup:`2`
+   * - Bank outline, 148 x 110 um
+     - 16,280 um\ :sup:`2`, 51.7%
+
+The height of 110 um takes the 84 um macros upright. Each change of two ways
+adds or removes one macro of 1,404 um\ :sup:`2` and its share of the ECC
+logic.
+
+Outline
+~~~~~~~
+
+The outline follows from the row of regions:
+
+- length, 4 x 148 + 45 + 4 x 8 = 669 um, and about 3 um at each end for the
+  die edge, about 675 um,
+- height, 110 + 2 x 10 = 130 um, and about 2.5 um at each edge, about
+  135 um.
+
+This gives 675 x 135 um, a ratio of 5:1. The channels stay within the limit of
+10 um at 8 um each.
+
+Bands and channels from wire counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A band routes east to west on M4 (48 nm pitch) and M6 (64 nm pitch), which
+give 1/0.048 + 1/0.064 = 36.5 tracks a micron. At 70% use, after power and
+pin access, that is about 25 tracks a micron. A channel routes north to south
+on M5 and M7, which have the same pitches.
+
+The crossbar bus of one bank (commands, exported entries, secondary lookups
+and results, victims, completions, map and BIST) is about 350 wires. Half of
+the bus of bank 0 goes to each band, and each band carries about 175 wires
+over bank 1, which need 175 / 25 = 7 um. The 10 um band leaves about 3 um for
+the rows of clamps, buffers and repeaters. The buses of banks 0 and 3 lie in
+different halves of the strip, and a band never carries both.
+
+In the channel beside bank 0, the wires bound north leave from the northern
+half of the pin edge and those bound south from the southern half. At any
+height at most about 175 wires then run side by side, which need 7 um of the 8 um
+channel.
+
+Port budgets
+~~~~~~~~~~~~
+
+The period is 888 ps, and 25 ps of setup uncertainty leave 863 ps for each
+register-to-register path. The slice port is split between the outside, the
+top and the bank:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Share of the slice port path
+     - Budget
+   * - outside the strip, to or from the pin of the top
+     - 310 ps
+   * - top, pin buffer, north band wire and clamp
+     - about 100 ps
+   * - bank, to its first register or from its last one
+     - 888 - 25 - 310 - 100 = 453 ps
+
+The bank's constraints therefore use 410 ps of input and output delay on its
+``slc_`` ports. The clamp and the input-forcing gate sit on this path, so the
+bank drives its slice outputs from registers and takes its slice inputs
+straight into the R0 register. The other crossbar links, registered at both
+ends, give the bank 888 - 25 - 688 = 175 ps between its register and its pin
+at each end and leave 863 - 2 x 175 = 513 ps for the wire in the top.
+
+Secondary result
+~~~~~~~~~~~~~~~~
+
+The return of a secondary result is the only crossbar link without a register
+in the top. Its path runs from the answering bank's boundary register over
+about 490 um of repeated wire into the merge and response register of the
+requesting bank, from bank 3 to bank 0 in the longest case. Of the 888 ps,
+25 ps go to setup uncertainty and about 30 ps to the 5% OCV derate on a path
+of this length, which leaves about 833 ps. The wire and the merge are
+estimated at about 630 ps at SS, so about 200 ps remain.
+
+At the partition boundary the sending bank keeps 888 - 25 - 818 = 45 ps from
+its register to its pin, and the receiving bank keeps 888 - 25 - 630 = 233 ps
+from its pin to the merge register. The wire in the top has the remaining
+863 - 45 - 233 = 585 ps, about 1.2 ps a micron over 490 um.
+
+SRAM timing and hold
+~~~~~~~~~~~~~~~~~~~~
+
+The macro model gives 50 ps of setup and 50 ps of hold on each input at all
+corners and a read of 218 ps. Because it is a typical-only model, the
+constraints double its derate to 0.90 early and 1.10 late, and the figures
+below are estimates.
+
+- Hold. An input must change no earlier than 50 + 10 = 60 ps after the
+  clock at the macro pin. A register close to the macro gives less at the
+  fast corner, and hold buffers are expected on the address, data and enable
+  pins.
+- Setup. R1's path to the macro has 888 - 25 - 50 = 813 ps at SS. If the
+  hold buffers cost about twice their fast-corner delay at SS (about 120 ps),
+  R1's own logic must finish in about 690 ps, less its clock-to-output.
+- Read. The read costs 218 x 1.10 = 240 ps at SS, which leaves about
+  888 - 25 - 240 = 623 ps in R2 for the syndromes of the eight entries and
+  the setup of their registers.
+
+Rebuild time
+~~~~~~~~~~~~
+
+A full bank of 8 ways holds 2,048 valid entries. The rate of a rebuild is the
+lowest of these:
+
+- the export, one entry a cycle,
+- the survivors, where each insert costs a read and a write, 3 / 2 = 1.5
+  inserts a cycle for three idle survivors,
+- the fabric, with 16 BIs outstanding and completion 16 cycles after issue,
+  16 / 16 to 16 / 17 BIs a cycle (depending on whether a returned credit can
+  be used in the cycle of its completion), since every insert into a full
+  survivor evicts a victim.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 18 18
+
+   * - Case
+     - Derivation
+     - Estimate (cycles)
+     - Limit (cycles)
+   * - idle
+     - 2,048 entries at 0.94 to 1 a cycle, and about 50 cycles of map
+       broadcast, pipeline and close
+     - 2,100 to 2,230
+     - 2,500
+   * - loaded
+     - LOOKUPs take half of each survivor's slots, leaving 0.5 / 2 = 0.25
+       inserts a cycle for each survivor and 0.75 for the three, so
+       2,048 / 0.75 = 2,730 cycles, plus the same overhead and uneven H3
+       traffic
+     - 2,800 to 3,100
+     - 4,000
+
+In the idle case the survivors use 0.63 to 0.67 of their slots, and the
+fabric sets the rate. The BI bypass is what keeps the figure below the
+limit.
+Without it the queue passes one BI every two cycles and a rebuild into full
+survivors takes about 3,900 cycles. In the loaded case the BI rate needed is
+0.75 a cycle, which the fabric can take.
+
+These estimates hold only with forwarding from the write buffer. The eight
+entries of an exported set all have the same set index, and about 2.7 of
+them land in one set of each survivor one after another. Without forwarding each
+would wait about 5 cycles for the previous write.
+
+IR drop
+~~~~~~~
+
+The limit is 3% of the supply on every rail at 1.25 times peak power. Static
+drop scales with current, which makes the limit 3 / 1.25 = 2.4% at the peak
+workload itself. The drops of the two levels add, and the limit is shared
+between them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Level
+     - Share
+     - At 0.63 V
+     - Path
+   * - ``hsf_bank``
+     - 0.6%
+     - 3.8 mV
+     - M6 pins to cells
+   * - ``hsf_top``
+     - 1.8%
+     - 11.3 mV
+     - bumps to bank pins, and the top's own rail
+   * - total at peak
+     - 2.4%
+     - 15.1 mV
+     -
+
+The peak workload is a rebuild with all survivors at full snoop load, which
+reads each bank macro in each cycle. The macros alone then draw
+4 x 6 = 24 mW a bank and 2 x 3.5 = 7 mW in the top. At 1.25 times that
+figure, each of the three ``VDD_Bn`` bumps of a bank carries
+30 / 3 = 10 mW, and so does each of its three ``VSS`` bumps. The logic adds to
+this, and the ``power`` and ``ir`` checks of the sign-off run measure the
+whole.
+
+Bump sites
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - Rows, 135 um / 50 um
+     - 2
+   * - Columns, 675 um / 50 um
+     - 13
+   * - Sites
+     - 26
+   * - Bank regions, 3 columns each
+     - 4 x (3 ``VDD_Bn`` + 3 ``VSS``) = 24
+   * - Top section, 1 column
+     - 2 ``VDD``
+   * - Spare
+     - none
+
+With columns centred 37.5 um from each end, each 148 um bank region holds
+three columns and the 45 um top section one. An outline of 620 um would hold
+only 12 columns, 24 sites, against the 26 needed. The map has no spare site.
+
+Queue widths
+~~~~~~~~~~~~
+
+An insert queue entry holds the address (38 bits), presence (16), state (2) and
+survivor number (2), 58 of the 64 bits. A BI queue entry holds the address,
+presence and origin (2 bits of bank and 5 of victim-table entry), 61 of 64.
+
+Verification
+------------
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The rebuild protocol and the bank pipeline are model-checked in Murphi before
+their RTL is written, and ``make model`` runs both models with Rumur outside
+CI. A message that a state does not expect is an error in both.
+
+The protocol model holds two agents, three banks with one way in the colliding
+set, the walker with a one-entry insert queue, the BI queue with the fabric,
+the epoch and the rejoin. It checks that no agent holds a line that the
+filter's merged view lacks, that no entry is lost when the epoch closes, that
+responses keep request order and that nothing deadlocks. The rejoin's
+two-phase start, the epoch close order and the poison copy are constants of
+the model, so that setting one false shows its failing case. The rejoin's
+wait for the survivors' victims was settled in this model (see `Rejoin`_).
+
+The pipeline model holds R1 to R4 of one bank cycle by cycle, with the write
+buffer and its forwarding, a two-entry victim table with its reservation, the
+secondary port with two answering banks and the epoch close. It holds only
+the stalls and bypasses described on this page.
+
+Neither model holds the ECC datapath, BIST, the timing of the power
+sequencer or a fourth bank. Each counterexample that the models give becomes
+a test in ``tests/cases/``. Their results are in the run records in
+``runs/``.
+
+Reference model and testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reference model of the filter (operations, home functions, rebuild and
+rejoin, victims and errors) comes before the RTL. The self-checking testbench
+``hsf_top_tb`` drives the top level in Verilator and checks every response and
+register read against it. It has a watchdog and prints ``BENCH PASS`` as its
+last line. You select a run with ``+test=NAME``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Covers
+   * - ``ops``
+     - every operation on hit and miss, allocation, victims
+   * - ``rebuild_idle``
+     - rebuild of a full bank into full survivors with no other traffic
+   * - ``rebuild_loaded``
+     - the same with LOOKUPs at half of each survivor's rate
+   * - ``dual``
+     - a dual lookup from every bank to every other
+   * - ``rejoin``
+     - power-up, the two-phase rejoin start, the poison copy and the sweep
+   * - ``ecc``
+     - single and double errors by injection, scrubs, poison marks
+   * - ``bist``
+     - March C- on all 18 macros, with and without the inverted compare
+   * - ``resets``
+     - each reset alone and together, in mid-traffic, at its minimum length
+       from a random start, and an access in the first cycle after each
+   * - ``workload``
+     - sustained lookups, changing requests and a mix, with accepted lookups
+       and updates a cycle and the activity for power
+   * - ``review``
+     - the directed cases of the design review that no other run covers
+   * - ``collide``
+     - requests that meet on one address or resource, as listed in
+       *Hornbeam-SF interface*
+
+The runs print ``FIGURE lookup_latency_cycles``,
+``FIGURE dual_lookup_latency_cycles``, ``FIGURE rebuild_idle_cycles`` and
+``FIGURE rebuild_loaded_cycles``, whose maxima the sign-off goals check. Once
+the testbench passes, mutants run in CI, and a surviving mutant gets a better
+test. *Hornbeam-SF design review* names the run that covers each finding.
+
+Other checks
+~~~~~~~~~~~~
+
+The ``signoff`` command checks both levels. The bank level is checked with the
+testbench of the top where the bank stands, and its power comes from
+``u_bank1`` in the peak workload. Short scripts of the project cover what the command
+does not measure:
+
+- a scan shift simulation through every chain, which also checks that
+  ``pwr_req`` stays low,
+- a short four-state simulation in Icarus in which no control output is
+  unknown after reset,
+- a four-state simulation of the final netlist in which one bank rebuilds,
+  is isolated and goes unknown while the other three keep answering with no
+  unknown past the clamps, and then powers back up empty,
+- flat timing across the hierarchy,
+- the floorplan check, which holds the placed design to the utilisation,
+  keep-outs, pin sides, macro orientation, chains and routing layers, and
+  compares the die with the row of regions and the bumps with the sites.
+
+What has been run, and with what result, is in the run records in ``runs/``.
