@@ -1,0 +1,334 @@
+// Back-invalidation queue
+
+module hsf_top_biq
+  import hsf_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic [3:0]               bank_reset,
+  input  logic [3:0]               bi_valid,
+  input  logic [4*ADDR_W-1:0]      bi_addr,
+  input  logic [4*AGENTS-1:0]      bi_presence,
+  input  logic [4*VT_W-1:0]        bi_slot,
+  output logic [3:0]               bi_ready,
+  output logic                     fab_bi_valid,
+  output logic [ADDR_W-1:0]        fab_bi_addr,
+  output logic [AGENTS-1:0]        fab_bi_presence,
+  input  logic                     fab_bi_done,
+  output logic [3:0]               bid_valid,
+  output logic [VT_W-1:0]          bid_slot,
+  output logic [3:0]               bi_idle,
+  input  logic                     bist_en,
+  input  logic [7:0]               bist_addr,
+  input  logic                     bist_write,
+  input  logic                     bist_read,
+  input  logic                     bist_data,
+  output logic                     bist_fail
+);
+
+  localparam int VICTIM_W = VT_W + AGENTS + ADDR_W;
+  localparam int QUEUE_W = 1 + 2 + VICTIM_W;
+  localparam int ORIGIN_W = 1 + 2 + VT_W;
+  localparam logic [7:0] CAPACITY = 8'd128;
+  localparam logic [4:0] FABRIC_CREDITS = 5'd16;
+
+  // victims waiting in each bank's input register
+  logic [3:0]          accept;
+  logic [3:0]          stage_valid;
+  logic [VICTIM_W-1:0] stage_data [4];
+  logic                stage_full [4];
+  logic [3:0]          drain;
+  logic                drain_any;
+  logic [1:0]          drain_bank;
+  logic [VICTIM_W-1:0] drain_data;
+  logic [QUEUE_W-1:0]  drain_entry;
+
+  // a generation bit for each bank, toggled when its reset starts
+  logic [3:0]          reset_seen;
+  logic [3:0]          generation;
+
+  // SRAM queue
+  logic [7:0]          stored;
+  logic [6:0]          write_pointer;
+  logic [6:0]          read_pointer;
+  logic                write_pending;
+  logic [QUEUE_W-1:0]  write_entry;
+  logic                read_issue;
+  logic                read_pending;
+  logic                hold_valid;
+  logic [QUEUE_W-1:0]  hold_entry;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]         rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                sram_ready;
+  logic [QUEUE_W-1:0]  sram_entry;
+
+  // fabric port
+  logic [ORIGIN_W-1:0] issue_origin;
+  logic                origin_valid;
+  logic [ORIGIN_W-1:0] origin_data;
+  logic [4:0]          outstanding;
+  logic [4:0]          remaining;
+  logic [4:0]          in_use;
+  logic                done_valid;
+  logic                done_seen;
+  logic                credit_now;
+  logic                send_sram;
+  logic                bypass;
+  logic [QUEUE_W-1:0]  candidate;
+  logic                candidate_gen;
+  logic [1:0]          candidate_bank;
+  logic                stale;
+  logic                issue;
+  logic                origin_gen;
+  logic [1:0]          origin_bank;
+  logic                route;
+
+  // per-bank counts
+  logic [5:0]          queued [4];
+
+  // take victims into the input registers
+  for (genvar b = 0; b < 4; b++) begin : g_input
+    assign accept[b] = bi_valid[b] & bi_ready[b] & ~bank_reset[b];
+
+    hsf_top_fifo #(
+      .WIDTH(VICTIM_W),
+      .DEPTH(1)
+    ) u_stage (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .clear    (bank_reset[b]),
+      .push     (accept[b]),
+      .push_data({bi_slot[VT_W * b +: VT_W], bi_presence[AGENTS * b +: AGENTS], bi_addr[ADDR_W * b +: ADDR_W]}),
+      .pop      (drain[b]),
+      .out_valid(stage_valid[b]),
+      .out_data (stage_data[b]),
+      .count    (stage_full[b])
+    );
+
+    // The ready is registered, so it is high only while the register will
+    // be empty in the next cycle. A bank can then pass one victim every two
+    // cycles, which is its sustained rate of allocating requests.
+    always_ff @(posedge clk) begin
+      if (!rst_n || bank_reset[b]) begin
+        bi_ready[b] <= 1'b0;
+      end else begin
+        bi_ready[b] <= ~((stage_full[b] & ~drain[b]) | accept[b]);
+      end
+    end
+  end
+
+  // drain one victim a cycle
+  hsf_top_arbiter u_arbiter (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (1'b0),
+    .request(stage_valid),
+    .enable (1'b1),
+    .grant  (drain)
+  );
+
+  assign drain_any = |stage_valid;
+
+  always_comb begin
+    drain_bank = 2'd0;
+    drain_data = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (drain[b]) begin
+        drain_bank = 2'(b);
+        drain_data = stage_data[b];
+      end
+    end
+  end
+
+  assign drain_entry = {generation[drain_bank], drain_bank, drain_data};
+
+  // mark the victims of a bank whose reset has started
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 4'd0;
+      generation <= 4'd0;
+    end else begin
+      reset_seen <= bank_reset;
+      generation <= generation ^ (bank_reset & ~reset_seen);
+    end
+  end
+
+  // The fabric port takes the SRAM's entry first. In a cycle in which the
+  // SRAM supplies none, the victim drained from the input registers goes
+  // straight to the fabric, so one back-invalidation a cycle leaves while
+  // victims keep arriving. A completion frees its credit in the same cycle,
+  // and is registered before it pops its origin, which keeps the input's
+  // path short.
+  assign sram_ready = read_pending | hold_valid;
+  assign sram_entry = hold_valid ? hold_entry : rdata[QUEUE_W-1:0];
+  assign remaining = outstanding - 5'(done_seen);
+  assign done_valid = fab_bi_done & (remaining != 5'd0);
+  assign in_use = remaining + 5'(fab_bi_valid);
+  assign credit_now = (in_use != FABRIC_CREDITS) | done_valid;
+  assign candidate = sram_ready ? sram_entry : drain_entry;
+  assign candidate_gen = candidate[QUEUE_W-1];
+  assign candidate_bank = candidate[QUEUE_W-2 -: 2];
+
+  // A victim of a bank that was reset after the victim was taken is
+  // discarded here, without a credit.
+  assign stale = (candidate_gen != generation[candidate_bank]) | bank_reset[candidate_bank];
+  assign send_sram = sram_ready & (credit_now | stale);
+  assign bypass = ~sram_ready & drain_any & credit_now;
+  assign issue = (send_sram | bypass) & ~stale;
+
+  // A drained victim that does not leave goes to the write register, and is
+  // written in the next cycle. Writes go first and a read waits for a free
+  // cycle with no SRAM entry in hand, so the macro sees one access a cycle
+  // and its pins are driven from registers.
+  assign read_issue = ~write_pending & ~read_pending & ~hold_valid & (stored != 8'd0);
+
+  hsf_sram_biq u_sram (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ce        (write_pending | read_issue),
+    .we        (write_pending),
+    .addr      (write_pending ? write_pointer : read_pointer),
+    .wdata     ({{(64 - QUEUE_W){1'b0}}, write_entry}),
+    .rdata     (rdata),
+    .bist_en   (bist_en),
+    .bist_addr (bist_addr),
+    .bist_write(bist_write),
+    .bist_read (bist_read),
+    .bist_data (bist_data),
+    .bist_fail (bist_fail)
+  );
+
+  // track the SRAM queue and its read data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      read_pending <= 1'b0;
+      hold_valid <= 1'b0;
+      stored <= 8'd0;
+      write_pointer <= 7'd0;
+      read_pointer <= 7'd0;
+    end else begin
+      write_pending <= drain_any & ~bypass;
+      read_pending <= read_issue;
+      if (read_pending && !send_sram) begin
+        hold_valid <= 1'b1;
+      end else if (send_sram) begin
+        hold_valid <= 1'b0;
+      end
+      if (write_pending) begin
+        write_pointer <= write_pointer + 7'd1;
+      end
+      if (read_issue) begin
+        read_pointer <= read_pointer + 7'd1;
+      end
+      if (write_pending && !read_issue) begin
+        stored <= stored + 8'd1;
+      end else if (read_issue && !write_pending) begin
+        stored <= stored - 8'd1;
+      end
+    end
+  end
+
+  // The hold register takes every read, and is used only while hold_valid
+  // says that the read did not leave.
+  always_ff @(posedge clk) begin
+    if (drain_any) begin
+      write_entry <= drain_entry;
+    end
+    if (read_pending) begin
+      hold_entry <= rdata[QUEUE_W-1:0];
+    end
+  end
+
+  // issue to the fabric
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fab_bi_valid <= 1'b0;
+    end else begin
+      fab_bi_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sram_ready || drain_any) begin
+      fab_bi_addr <= candidate[ADDR_W-1:0];
+      fab_bi_presence <= candidate[ADDR_W +: AGENTS];
+      issue_origin <= {candidate_gen, candidate_bank, candidate[ADDR_W + AGENTS +: VT_W]};
+    end
+  end
+
+  // Completions arrive in issue order, so a FIFO of origins routes them.
+  // The origin enters from the output register, in the cycle that the
+  // fabric takes the back-invalidation, and the credit count adds the one in
+  // the output register.
+  hsf_top_fifo #(
+    .WIDTH(ORIGIN_W),
+    .DEPTH(16)
+  ) u_origin (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .clear    (1'b0),
+    .push     (fab_bi_valid),
+    .push_data(issue_origin),
+    .pop      (done_seen),
+    .out_valid(origin_valid),
+    .out_data (origin_data),
+    .count    (outstanding)
+  );
+
+  // return each completion to its bank
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_seen <= 1'b0;
+    end else begin
+      done_seen <= done_valid;
+    end
+  end
+
+  assign origin_gen = origin_data[ORIGIN_W-1];
+  assign origin_bank = origin_data[ORIGIN_W-2 -: 2];
+  assign route = done_seen & (origin_gen == generation[origin_bank]) & ~bank_reset[origin_bank];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bid_valid <= 4'd0;
+    end else begin
+      bid_valid <= route ? (4'b0001 << origin_bank) : 4'b0000;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done_seen) begin
+      bid_slot <= origin_data[VT_W-1:0];
+    end
+  end
+
+  // count each bank's victims from acceptance to the returned completion
+  for (genvar b = 0; b < 4; b++) begin : g_count
+    always_ff @(posedge clk) begin
+      if (!rst_n || bank_reset[b]) begin
+        queued[b] <= 6'd0;
+      end else begin
+        queued[b] <= queued[b] + 6'(accept[b]) - 6'(route && origin_bank == 2'(b));
+      end
+    end
+
+    assign bi_idle[b] = (queued[b] == 6'd0) & ~bi_valid[b] & ~bid_valid[b];
+  end
+
+  // check the queue bounds
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write_pending && stored == CAPACITY));
+      assert (!(read_pending && hold_valid));
+      assert (!(issue && !done_valid && in_use == FABRIC_CREDITS));
+      assert (!(done_seen && !origin_valid));
+      for (int b = 0; b < 4; b++) begin
+        assert (!(accept[b] && queued[b] == 6'd63));
+        assert (!(route && origin_bank == 2'(b) && queued[b] == 6'd0 && !accept[b]));
+      end
+    end
+  end
+
+endmodule
