@@ -146,8 +146,9 @@ A miss returns hit 0, presence 0, state invalid and error 0.
 
 Latency is counted from the edge on which the request is accepted to the edge
 on which ``rsp_valid`` is sampled high. Without contention it is 5 cycles. A
-request accepted one cycle after a changing request to the same set waits one
-cycle and is answered in 6. A request whose line is migrating (see `Rebuild
+request accepted one cycle after an ADD, OWN or REMOVE to the same set waits
+one cycle and is answered in 6, whether or not that request turns out to
+change its entry, because the wait is decided before the set is read. A request whose line is migrating (see `Rebuild
 and rejoin`_) is answered in 9. The port can accept a request on every cycle.
 ``req_ready`` falls when the bank's response queue (16 entries) or its
 pipeline cannot take one more, and it is low while the bank is in reset,
@@ -305,12 +306,14 @@ with different states). The request's own update acts on the survivor alone.
 A line that is exported but not yet inserted is still found in bank g, so
 the filter may report a sharer that has since left, and never misses one.
 
-The epoch closes when the walker has received every exported set, the insert
-queue and the banks' command FIFOs are empty and every insert and poison
-command is acknowledged. The top then drops the epoch bit, so that no new
-secondary lookup starts, waits until every bank holds the new map, and then
-waits until no secondary lookup is outstanding and bank g has no
-back-invalidation outstanding. The close then sets ``REBUILD_CYCLES``
+The epoch closes in two steps. First the walker has received every exported
+set, the insert queue and the banks' command FIFOs are empty, every insert and
+poison command is acknowledged, and bank g has no back-invalidation
+outstanding. Bank g makes no new victims once slice g is quiesced, so this
+wait ends. Its victims must be completed while the epoch is open, because
+only a secondary lookup reaches bank g's victim table. The top then drops the
+epoch bit, so that no new secondary lookup starts, waits until every bank
+holds the new map, and waits until no secondary lookup is outstanding. The close then sets ``REBUILD_CYCLES``
 to the number of cycles from the acceptance of the REBUILD write and raises
 the rebuild-done interrupt.
 
@@ -329,9 +332,11 @@ A gated bank comes back in four steps.
    before step 2 is complete, because a survivor's entry that is updated
    after it was copied would not reach bank g.
 4. The epoch closes under the same conditions as for a rebuild, except that
-   the last wait is for the survivors' victims: no survivor may still hold an
-   outstanding back-invalidation of a line whose H4 is g, because after the
-   close no lookup of such a line reaches a survivor's victim table. The
+   the first step waits for the survivors' victims instead of bank g's: no
+   survivor may still hold an outstanding back-invalidation of a line whose
+   H4 is g, because after the close no lookup of such a line reaches a
+   survivor's victim table. The survivors make no new such victims once the
+   lines are rehomed, so this wait ends. The
    walker then sweeps the survivors, removing every entry whose H4 is g, and
    raises the rejoin-done interrupt.
 

@@ -1280,7 +1280,7 @@ module hsf_top_tb;
       pair(b, x, 7, OP_ADD, z, OP_LOOKUP, MEASURE_ISOLATED);
       pair(b, x, 8, OP_OWN, x, OP_LOOKUP, MEASURE_BEHIND);
       pair(b, x, 8, OP_REMOVE, x, OP_LOOKUP, MEASURE_BEHIND);
-      pair(b, y, 1, OP_ADD, y, OP_LOOKUP, MEASURE_ISOLATED);
+      pair(b, y, 1, OP_ADD, y, OP_LOOKUP, MEASURE_BEHIND);
       pair(b, y, 2, OP_LOOKUP, z, OP_LOOKUP, MEASURE_ISOLATED);
       pair(b, y, 3, OP_ADD, y, OP_ADD, MEASURE_BEHIND);
       pair(b, z, 4, OP_ADD, x, OP_ADD, MEASURE_ISOLATED);
