@@ -307,8 +307,8 @@ A line that is exported but not yet inserted is still found in bank g, so
 the filter may report a sharer that has since left, and never misses one.
 
 The epoch closes in two steps. First the walker has received every exported
-set, the insert queue and the banks' command FIFOs are empty, every insert and
-poison command is acknowledged, and bank g has no back-invalidation
+set, the insert queue and the banks' command FIFOs are empty, every insert is
+acknowledged, and bank g has no back-invalidation
 outstanding. Bank g makes no new victims once slice g is quiesced, so this
 wait ends. Its victims must be completed while the epoch is open, because
 only a secondary lookup reaches bank g's victim table. The top then drops the
@@ -641,7 +641,9 @@ the slice port above, ``xb_`` the crossbar, ``ctl_`` the map and status,
      - one pulse for each counted error
    * - ``ctl_insert_ack``
      - out
-     - one pulse for each insert, sweep or poison command completed
+     - one pulse for each insert or sweep completed; a poison command is
+       applied when it leaves the command FIFO, so its returned credit
+       stands for its completion
    * - ``ctl_poison_clear``
      - in
      - clears the bank's poison marks
@@ -686,6 +688,26 @@ the slice port above, ``xb_`` the crossbar, ``ctl_`` the map and status,
      - in, out
      - BIST bus and one sticky fail bit for each macro
 
+Bank details
+~~~~~~~~~~~~
+
+``ctl_map_seen`` is ``{off, bank[1:0], epoch, rejoin}`` with ``off`` in bit 4.
+Export beats carry the set index in ``addr[7:0]`` and zeros above it when
+they are error or poison beats, and ``done`` alone comes with
+``xb_exp_valid`` low. ``xb_bi_ready`` is registered, so a bank offers a victim
+at most every second cycle, in victim-table order. Error pulses count set
+reads of every kind (requests, secondary lookups, inserts, exports and
+sweeps), one for each read that corrects or finds an uncorrectable entry. A
+corrected write-back rewrites at most the lowest-numbered corrected word of a
+read, and only when the read writes nothing itself. An armed fault goes into
+the next word drained from the write buffer to a macro, and
+``ctl_inject_done`` pulses in the cycle after that write. The rotating victim
+pointer returns to 0 at every clear, after BIST too. Poison marks survive
+BIST and are cleared by the bank's reset and by ``ctl_poison_clear``.
+``req_ready`` first rises 258 cycles after the bank's reset is released.
+Secondary results from one bank arrive in the order in which that bank
+received the lookups.
+
 Walker commands
 ~~~~~~~~~~~~~~~
 
@@ -711,5 +733,6 @@ Walker commands
        H4 equals the class, and is acknowledged at R4
    * - POISON
      - marks set ``addr[7:0]`` as poisoned for lines whose H4 equals the
-       class; a bank's marks share the class of the latest POISON. It is
-       acknowledged once the mark is set
+       class; a bank's marks share the class of the latest POISON. It takes
+       no pipeline slot, and the mark is set when the command leaves the
+       FIFO

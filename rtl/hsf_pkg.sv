@@ -24,6 +24,36 @@ package hsf_pkg;
   localparam int WB_DEPTH   = 4;
   localparam int CMD_FIFO   = 4;
 
+  // bank way and word indices
+  localparam int WAY_W      = $clog2(WAYS);
+  localparam int MACRO_W    = (MACROS > 2) ? $clog2(MACROS) : 1;
+  localparam int WORD_USED  = 2 * CODE_W;
+
+  // bank pipeline request sources
+  localparam logic [2:0] REQ_SLICE     = 3'd0;
+  localparam logic [2:0] REQ_SECONDARY = 3'd1;
+  localparam logic [2:0] REQ_INSERT    = 3'd2;
+  localparam logic [2:0] REQ_EXPORT    = 3'd3;
+  localparam logic [2:0] REQ_SWEEP     = 3'd4;
+
+  // request carried down the bank pipeline
+  typedef struct packed {
+    logic [2:0]         kind;
+    logic [1:0]         op;
+    logic [AGENT_W-1:0] agent;
+    logic [ADDR_W-1:0]  addr;
+    logic [RSPQ_W-1:0]  tag;
+    logic [1:0]         source;
+    logic [AGENTS-1:0]  presence;
+    logic [1:0]         state;
+    logic [1:0]         class_bank;
+    logic [MACRO_W-1:0] pass;
+    logic               last_pass;
+    logic               changing;
+    logic               wb_reserved;
+    logic               vt_reserved;
+  } bank_request_t;
+
   // slice opcodes
   localparam logic [1:0] OP_LOOKUP = 2'd0;
   localparam logic [1:0] OP_ADD    = 2'd1;
@@ -56,20 +86,20 @@ package hsf_pkg;
   function automatic logic [1:0] home3(input logic [ADDR_W-1:0] addr);
     logic [5:0] digits;
     logic [3:0] folded;
-    logic [2:0] small;
+    logic [2:0] reduced;
     digits = 6'd0;
     for (int i = 0; i < ADDR_W / 2; i++) begin
       digits = digits + 6'(addr[2 * i +: 2]);
     end
     folded = 4'(digits[1:0]) + 4'(digits[3:2]) + 4'(digits[5:4]);
-    small = 3'(folded[1:0]) + 3'(folded[3:2]);
-    if (small >= 3'd6) begin
-      return 2'(small - 3'd6);
+    reduced = 3'(folded[1:0]) + 3'(folded[3:2]);
+    if (reduced >= 3'd6) begin
+      return 2'(reduced - 3'd6);
     end
-    if (small >= 3'd3) begin
-      return 2'(small - 3'd3);
+    if (reduced >= 3'd3) begin
+      return 2'(reduced - 3'd3);
     end
-    return small[1:0];
+    return reduced[1:0];
   endfunction
 
   // bank that serves survivor number n when bank g is gated

@@ -1,0 +1,193 @@
+// Bank victim table
+
+module hsf_bank_victims
+  import hsf_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // R1 reservation
+  input  logic                  reserve,
+  output logic                  can_reserve,
+
+  // R3 search
+  input  logic [ADDR_W-1:0]     search_addr,
+  output logic                  search_hit,
+  output logic [AGENTS-1:0]     search_presence,
+
+  // R4 eviction
+  input  logic                  unreserve,
+  input  logic                  victim_valid,
+  input  logic [ADDR_W-1:0]     victim_addr,
+  input  logic [AGENTS-1:0]     victim_presence,
+
+  // back-invalidation port
+  output logic                  bi_valid,
+  input  logic                  bi_ready,
+  output logic [ADDR_W-1:0]     bi_addr,
+  output logic [AGENTS-1:0]     bi_presence,
+  output logic [VT_W-1:0]       bi_slot,
+  output logic                  bi_pending,
+
+  // completions
+  input  logic                  done_valid,
+  input  logic [VT_W-1:0]       done_slot,
+
+  output logic                  empty
+);
+
+  localparam int COUNT_W = $clog2(VT_DEPTH + 1);
+
+  logic [VT_DEPTH-1:0]               occupied;
+  logic [VT_DEPTH-1:0]               queued;
+  logic [VT_DEPTH-1:0][ADDR_W-1:0]   entry_addr;
+  logic [VT_DEPTH-1:0][AGENTS-1:0]   entry_presence;
+  logic [VT_DEPTH-1:0]               match;
+  logic [VT_DEPTH-1:0]               free_first;
+  logic [VT_DEPTH-1:0]               queued_first;
+  logic [VT_W-1:0]                   queued_index;
+  logic [COUNT_W-1:0]                committed;
+  logic                              out_pending;
+  logic                              out_taken;
+  logic                              load;
+  logic                              give_back;
+  logic [COUNT_W-1:0]                committed_kept;
+  logic [COUNT_W-1:0]                committed_added;
+
+  // Committed entries count both the occupied ones and the reservations of
+  // requests between R1 and R4.
+  assign can_reserve = (committed < COUNT_W'(VT_DEPTH));
+  assign empty = (committed == '0);
+
+  assign give_back = unreserve & ~victim_valid;
+  assign committed_kept = committed - COUNT_W'(give_back) - COUNT_W'(done_valid);
+  assign committed_added = committed_kept + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      committed <= '0;
+    end else begin
+      committed <= reserve ? committed_added : committed_kept;
+    end
+  end
+
+  // search every entry for the line
+  for (genvar e = 0; e < VT_DEPTH; e++) begin : g_match
+    assign match[e] = occupied[e] & (entry_addr[e] == search_addr);
+  end
+
+  always_comb begin
+    search_presence = '0;
+    for (int e = 0; e < VT_DEPTH; e++) begin
+      if (match[e]) begin
+        search_presence = search_presence | entry_presence[e];
+      end
+    end
+  end
+
+  assign search_hit = |match;
+
+  // first free entry for the next victim
+  always_comb begin
+    free_first = '0;
+    for (int e = VT_DEPTH - 1; e >= 0; e--) begin
+      if (!occupied[e]) begin
+        free_first = '0;
+        free_first[e] = 1'b1;
+      end
+    end
+  end
+
+  // first victim waiting to be sent
+  always_comb begin
+    queued_first = '0;
+    queued_index = '0;
+    for (int e = VT_DEPTH - 1; e >= 0; e--) begin
+      if (queued[e]) begin
+        queued_first = '0;
+        queued_first[e] = 1'b1;
+        queued_index = VT_W'(e);
+      end
+    end
+  end
+
+  // entry states
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupied <= '0;
+      queued <= '0;
+    end else begin
+      for (int e = 0; e < VT_DEPTH; e++) begin
+        if (victim_valid & free_first[e]) begin
+          occupied[e] <= 1'b1;
+          queued[e] <= 1'b1;
+        end else begin
+          if (load & queued_first[e]) begin
+            queued[e] <= 1'b0;
+          end
+          if (done_valid & (done_slot == VT_W'(e))) begin
+            occupied[e] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar e = 0; e < VT_DEPTH; e++) begin : g_entry
+    logic gclk;
+
+    hsf_clock_gate u_gate (
+      .clk    (clk),
+      .enable (victim_valid & free_first[e]),
+      .scan_en(scan_en),
+      .gclk   (gclk)
+    );
+
+    logic [ADDR_W-1:0] stored_addr;
+    logic [AGENTS-1:0] stored_presence;
+
+    always_ff @(posedge gclk) begin
+      stored_addr <= victim_addr;
+      stored_presence <= victim_presence;
+    end
+
+    assign entry_addr[e] = stored_addr;
+    assign entry_presence[e] = stored_presence;
+  end
+
+  // The port register learns of a transfer one cycle late, through the
+  // registered ready, so it offers a victim at most every second cycle.
+  assign bi_valid = out_pending & ~out_taken;
+  assign bi_pending = out_pending;
+  assign load = (~out_pending | out_taken) & (|queued);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_pending <= 1'b0;
+      out_taken <= 1'b0;
+    end else begin
+      out_taken <= bi_valid & bi_ready;
+      if (load) begin
+        out_pending <= 1'b1;
+      end else if (out_taken) begin
+        out_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      bi_addr <= entry_addr[queued_index];
+      bi_presence <= entry_presence[queued_index];
+      bi_slot <= queued_index;
+    end
+  end
+
+  // check reservations and completions
+  assert property (@(posedge clk) disable iff (!rst_n) !(victim_valid && (&occupied)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(victim_valid && !unreserve));
+  assert property (@(posedge clk) disable iff (!rst_n) committed <= COUNT_W'(VT_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) !(done_valid && (!occupied[done_slot] || queued[done_slot])));
+
+endmodule
