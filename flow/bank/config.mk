@@ -4,7 +4,7 @@ export DESIGN_NAME = hsf_bank
 export DESIGN_NICKNAME = hsf_bank
 export PLATFORM = asap7
 
-export VERILOG_FILES = $(HSF_BANK_RTL)
+export VERILOG_FILES = $(HSF_RTL)
 export SDC_FILE = $(HSF_ROOT)/flow/sdc/hsf_bank.sdc
 export SYNTH_HDL_FRONTEND = slang
 

@@ -19,8 +19,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # drivers and loads
-set functional_inputs [get_ports {rst_n slc_req_* ctl_* xb_slk_credit xb_sli_* xb_sri_* xb_cmd_* xb_bi_ready xb_bid_* bist_en bist_addr* bist_write bist_read bist_data}]
-set functional_outputs [get_ports {slc_req_ready slc_rsp_* ctl_map_seen* ctl_ready ctl_idle ctl_err_* ctl_insert_ack xb_slk_valid xb_slk_addr* xb_slk_dest* xb_slk_tag* xb_sli_credit xb_sro_* xb_cmd_credit xb_exp_* xb_bi_valid xb_bi_addr* xb_bi_presence* xb_bi_slot* bist_fail*}]
+set functional_inputs [get_ports -filter "direction == input" {rst_n slc_* ctl_* xb_* bist_*}]
+set functional_outputs [get_ports -filter "direction == output" {slc_* ctl_* xb_* bist_*}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $functional_inputs
 set_load 4 $functional_outputs

@@ -1,0 +1,127 @@
+# Hornbeam-SF physical design flow
+
+HSF_THREADS ?= 4
+FLOW_BUILD ?= build/flow
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export TMPDIR := /tmp
+export HSF_THREADS
+
+# Bar DFFHQx4, which has no scan twin, and map to LVT alone. The platform overwrites this list unless make's command line sets it.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R *_ASAP7_75t_SL
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+.PHONY: FORCE bank-synth bank-place bank-views top-synth top-place early floorplan-check floorplan-check-top
+FORCE:
+
+# Drop the parameters that slang copies onto a black box's instances, since OpenROAD's reader takes none.
+strip_parameters = python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+  open(sys.argv[1], "w").write(re.sub(r"\b(" + sys.argv[2] + r") \#\(.*?\n\s*\)\s", r"\1 ", text, flags=re.S))' $(1) $(2)
+
+# ORFS synthesis: $(1) level folder, $(2) design, $(3) config, $(4) RTL, $(5) black boxes
+define orfs_synth
+$(1)/1_synth.stamp: FORCE $(4) $(3)
+	@HSF_STAMP_SETTINGS="$$(SYNTH_DONT_USE) $(4)" flow/hash.sh $$@ $$(filter-out FORCE,$$^)
+
+$(1)/1_synth.v: $(1)/1_synth.stamp
+	@echo "flow: $(2) synthesis"
+	@rm -rf $(1)/orfs && mkdir -p $(1)/logs
+	MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(3) \
+	  WORK_HOME=$(CURDIR)/$(1)/orfs HSF_ROOT=$(CURDIR) HSF_RTL="$(abspath $(4))" \
+	  NUM_CORES=$(HSF_THREADS) YOSYS_FLAGS= DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	  $(CURDIR)/$(1)/orfs/results/asap7/$(2)/base/1_2_yosys.v > $(1)/logs/1_synth.log 2>&1 \
+	  || (tail -30 $(1)/logs/1_synth.log; exit 1)
+	cp $(1)/orfs/reports/asap7/$(2)/base/synth_stat.txt $(1)/1_synth_stat.txt
+	cp $(1)/orfs/results/asap7/$(2)/base/1_2_yosys.v $$@
+	$(if $(5),$$(call strip_parameters,$$@,$(5)))
+endef
+
+# Each stage places and repairs with the enables free; the report reads the functional mode, as sign-off's main mode does.
+# own stage: $(1) level folder, $(2) stage, $(3) script, $(4) input, $(5) output (default the stage's database)
+define openroad_stage
+$(1)/$(2).stamp: FORCE $(4) flow/tcl/$(3) flow/tcl/setup.tcl $$($(notdir $(1))_INPUTS)
+	@HSF_STAMP_SETTINGS="$$(HSF_LEFS) $$(HSF_LIBS) $$(HSF_SDC) $$(HSF_DENSITY) $$(HSF_SYNC_FIRST)" flow/hash.sh $$@ $$(filter-out FORCE,$$^)
+
+$(or $(5),$(1)/$(2).odb): $(1)/$(2).stamp
+	@echo "flow: $(notdir $(1)) $(2)"
+	@mkdir -p $(1)/logs $(1)/reports
+	HSF_IN=$(4) HSF_OUT=$$@ HSF_REPORTS=$(1)/reports $(OPENROAD) -threads $(HSF_THREADS) -no_init -exit flow/tcl/$(3) \
+	  > $(1)/logs/$(2).log 2>&1 || (tail -30 $(1)/logs/$(2).log; exit 1)
+endef
+
+# bank
+BANK := $(FLOW_BUILD)/hsf_bank
+BANK_RTL ?= $(call design_files,designs/hsf_bank.json)
+hsf_bank_INPUTS := flow/sdc/hsf_bank.sdc flow/sdc/hsf_bank_scan.sdc
+$(BANK)/%: export HSF_DESIGN = hsf_bank
+$(BANK)/%: export HSF_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+$(BANK)/%: export HSF_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+$(BANK)/%: export HSF_SDC = flow/sdc/hsf_bank.sdc flow/sdc/hsf_bank_scan.sdc
+$(BANK)/%: export HSF_DENSITY = 0.62
+$(BANK)/%: export HSF_SYNC_FIRST = *.meta*
+$(BANK)/%: export HSF_ASYNC_INPUTS =
+$(BANK)/9_report.stamp $(BANK)/reports/placed.rpt: export HSF_SDC = flow/sdc/hsf_bank_func.sdc flow/sdc/hsf_bank.sdc flow/sdc/hsf_bank_scan.sdc
+BANK_ROUTING_TOP := M6
+
+$(eval $(call orfs_synth,$(BANK),hsf_bank,flow/bank/config.mk,$(BANK_RTL)))
+$(eval $(call openroad_stage,$(BANK),2_floorplan,bank_floorplan.tcl,$(BANK)/1_synth.v))
+$(eval $(call openroad_stage,$(BANK),3_scan,scan_swap.tcl,$(BANK)/2_floorplan.odb))
+$(eval $(call openroad_stage,$(BANK),4_pins,bank_pins.tcl,$(BANK)/3_scan.odb))
+$(eval $(call openroad_stage,$(BANK),5_taps,tapcell.tcl,$(BANK)/4_pins.odb))
+$(eval $(call openroad_stage,$(BANK),6_pdn,bank_pdn.tcl,$(BANK)/5_taps.odb))
+$(eval $(call openroad_stage,$(BANK),7_place,place.tcl,$(BANK)/6_pdn.odb))
+$(eval $(call openroad_stage,$(BANK),8_resize,resize.tcl,$(BANK)/7_place.odb))
+$(eval $(call openroad_stage,$(BANK),9_report,report.tcl,$(BANK)/8_resize.odb,$(BANK)/reports/placed.rpt))
+$(eval $(call openroad_stage,$(BANK),abstract,bank_abstract.tcl,$(BANK)/8_resize.odb,$(BANK)/hsf_bank.lef))
+
+# timing views, one session a corner, since a session with several gives every view the slow clock-to-output
+$(foreach corner,SS TT FF,$(eval $(call openroad_stage,$(BANK),timing_$(corner),bank_timing.tcl,$(BANK)/8_resize.odb,$(BANK)/hsf_bank_$(corner).lib)))
+$(foreach corner,SS TT FF,$(eval $(BANK)/timing_$(corner).stamp $(BANK)/hsf_bank_$(corner).lib: export HSF_CORNER = $(corner)))
+bank-views: $(BANK)/hsf_bank.lef $(BANK)/hsf_bank_SS.lib $(BANK)/hsf_bank_TT.lib $(BANK)/hsf_bank_FF.lib
+
+bank-synth: $(BANK)/1_synth.v
+bank-place: $(BANK)/reports/placed.rpt
+
+# top, with each bank as the abstract of the placed bank
+TOP ?= $(FLOW_BUILD)/hsf_top
+BANK_VIEWS ?= $(BANK)
+TOP_RTL ?= $(call design_files,design.json)
+hsf_top_INPUTS := flow/sdc/hsf_top.sdc flow/sdc/hsf_top_scan.sdc $(BANK_VIEWS)/hsf_bank.lef $(BANK_VIEWS)/hsf_bank_SS.lib
+$(TOP)/%: export HSF_DESIGN = hsf_top
+$(TOP)/%: export HSF_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(BANK_VIEWS)/hsf_bank.lef
+$(TOP)/%: export HSF_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(BANK_VIEWS)/hsf_bank_SS.lib
+$(TOP)/%: export HSF_SDC = flow/sdc/hsf_top.sdc flow/sdc/hsf_top_scan.sdc
+$(TOP)/%: export HSF_DENSITY = 0.60
+$(TOP)/%: export HSF_SYNC_FIRST = *.meta*
+$(TOP)/%: export HSF_ASYNC_INPUTS = rst_n reg_rst_n scan_clk
+$(TOP)/9_report.stamp $(TOP)/reports/placed.rpt: export HSF_SDC = flow/sdc/hsf_top_func.sdc flow/sdc/hsf_top.sdc flow/sdc/hsf_top_scan.sdc
+TOP_ROUTING_TOP := M7
+
+$(eval $(call orfs_synth,$(TOP),hsf_top,flow/top/config.mk,$(TOP_RTL),hsf_bank))
+$(eval $(call openroad_stage,$(TOP),2_floorplan,top_floorplan.tcl,$(TOP)/1_synth.v))
+$(eval $(call openroad_stage,$(TOP),3_scan,scan_swap.tcl,$(TOP)/2_floorplan.odb))
+$(eval $(call openroad_stage,$(TOP),4_pins,top_pins.tcl,$(TOP)/3_scan.odb))
+$(eval $(call openroad_stage,$(TOP),5_taps,tapcell.tcl,$(TOP)/4_pins.odb))
+$(eval $(call openroad_stage,$(TOP),6_pdn,top_pdn.tcl,$(TOP)/5_taps.odb))
+$(eval $(call openroad_stage,$(TOP),7_place,place.tcl,$(TOP)/6_pdn.odb))
+$(eval $(call openroad_stage,$(TOP),8_resize,resize.tcl,$(TOP)/7_place.odb))
+$(eval $(call openroad_stage,$(TOP),9_report,report.tcl,$(TOP)/8_resize.odb,$(TOP)/reports/placed.rpt))
+
+top-synth: $(TOP)/1_synth.v
+top-place: $(TOP)/reports/placed.rpt
+
+# constraints and taps: the bank on its placed database, the top on its netlist
+early: bank-place top-synth
+	$(SIGNOFF) run signoff/hsf_bank.toml --early $(BANK)/8_resize.odb
+	$(SIGNOFF) run signoff/hsf_top.toml --early $(TOP)/1_synth.v
+
+# floorplan and scan targets on the placed databases
+floorplan-check: bank-place
+	CHECK_LEVEL=hsf_bank CHECK_ODB=$(BANK)/8_resize.odb CHECK_DENSITY=0.62 CHECK_ROUTING_TOP=$(BANK_ROUTING_TOP) \
+	  CHECK_CHAINS=4 CHECK_SYNC_FIRST='*.meta*' $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+floorplan-check-top: top-place
+	CHECK_LEVEL=hsf_top CHECK_ODB=$(TOP)/8_resize.odb CHECK_DENSITY=0.60 CHECK_ROUTING_TOP=$(TOP_ROUTING_TOP) \
+	  CHECK_CHAINS=4 CHECK_SYNC_FIRST='*.meta*' $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl

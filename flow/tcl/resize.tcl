@@ -1,0 +1,24 @@
+# Port buffers, electrical repair and legal placement
+
+source flow/tcl/setup.tcl
+estimate_parasitics -placement
+
+# Buffer every port, so that no port drives or loads cells inside.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# Cap the fanout here, so that a wide net such as scan_en gets a tree rather than a chain of slew buffers.
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 10 -cap_margin 10
+
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup once at placement, with SLVT free, and legalise again.
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+detailed_placement
+check_placement
+
+# Join new cells to the supplies.
+global_connect
+
+write_db $::env(HSF_OUT)

@@ -1,0 +1,51 @@
+# Hornbeam-SF session setup
+
+set_thread_count $::env(HSF_THREADS)
+
+# libraries at one corner, the slow one unless a stage names another
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source $platform_dir/liberty_suppressions.tcl
+set corner [expr {[info exists ::env(HSF_CORNER)] ? $::env(HSF_CORNER) : "SS"}]
+foreach flavour {LVT RVT SLVT} {
+  foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner}_nldm_2*.lib*]] {
+    read_liberty $lib
+  }
+}
+foreach lib $::env(HSF_LIBS) {
+  read_liberty $lib
+}
+
+# design: a synthesised netlist with its views, or a database of an earlier stage
+if {[file extension $::env(HSF_IN)] eq ".v"} {
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavour {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach lef $::env(HSF_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(HSF_IN)
+  link_design $::env(HSF_DESIGN)
+} else {
+  read_db $::env(HSF_IN)
+}
+source $platform_dir/setRC.tcl
+
+# Keep RVT for the constraints' port drivers, and leave the cells that the platform bars for pin access.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* *_ASAP7_75t_R}]
+
+# Read the constraints, and fail on any warning, such as a name that matches nothing.
+if {[info exists ::env(HSF_SDC)]} {
+  foreach sdc $::env(HSF_SDC) {
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $sdc} result]
+    set messages [sta::redirect_string_end]
+    puts -nonewline $messages
+    if {$failed} {
+      error $result
+    }
+    if {[regexp {\[(WARNING|ERROR) } $messages]} {
+      error "constraints: $sdc is not read cleanly"
+    }
+  }
+}

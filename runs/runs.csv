@@ -1,0 +1,12 @@
+run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,record
+bank-synth-8-ways,hsf_bank,synthesis,,,,not run,not run,3894,27987,bank_first_synthesis.rst
+bank-synth-6-ways,hsf_bank,synthesis,,,,not run,not run,3609,25808,bank_first_synthesis.rst
+bank-place-1,hsf_bank,placement,-190.1,-334989.5,10.4,not run,not run,4648,29379,bank_placement.rst
+bank-place-2,hsf_bank,placement,-188.2,-62685.6,8.0,not run,not run,4747,29714,bank_placement.rst
+bank-place-3-gain,hsf_bank,placement,-130.9,-83156.8,not read,not run,not run,5854,38124,bank_placement.rst
+bank-place-4,hsf_bank,placement,-86.9,-6477.8,9.9,not run,not run,4817,30893,bank_placement.rst
+bank-place-5,hsf_bank,placement,-89.6,-13746.1,9.8,not run,not run,4818,30902,bank_placement.rst
+bank-place-6,hsf_bank,placement,-100.1,-5462.8,10.3,not run,not run,4823,30384,bank_placement.rst
+top-place-1,hsf_top,placement,-26.9,-177.7,20.0,not run,not run,2975,22001,top_placement.rst
+top-place-2,hsf_top,placement,-127.8,-20413.8,27.3,not run,not run,3061,22377,top_placement.rst
+top-place-3,hsf_top,placement,-2.3,-2.3,28.2,not run,not run,3064,22322,top_placement.rst

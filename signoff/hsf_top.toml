@@ -1,0 +1,113 @@
+include = "signoff/hsf_top.limits.toml"
+design = "design.json"
+
+# the register clock is divided from the core clock and has a fixed phase to it
+related_clocks = [["clk", "clk_reg"]]
+
+# the bank, hardened on its own and placed four times
+[[macro]]
+name = "hsf_bank"
+lef = "build/flow/hsf_bank/hsf_bank.lef"
+lib = { slow = "build/flow/hsf_bank/hsf_bank_SS.lib", typical = "build/flow/hsf_bank/hsf_bank_TT.lib", fast = "build/flow/hsf_bank/hsf_bank_FF.lib" }
+
+# SRAMs: the banks' own, and the top's insert and back-invalidation queues
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/hsf_top_func.sdc", "flow/sdc/hsf_top.sdc", "flow/sdc/hsf_top_scan.sdc"]
+
+[[mode]]
+name = "func_off0"
+sdc = ["flow/sdc/hsf_top_func.sdc", "flow/sdc/hsf_top_off.sdc", "flow/sdc/hsf_top.sdc", "flow/sdc/hsf_top_scan.sdc"]
+vars = { HSF_ISOLATED_BANK = "0" }
+
+[[mode]]
+name = "func_off1"
+sdc = ["flow/sdc/hsf_top_func.sdc", "flow/sdc/hsf_top_off.sdc", "flow/sdc/hsf_top.sdc", "flow/sdc/hsf_top_scan.sdc"]
+vars = { HSF_ISOLATED_BANK = "1" }
+
+[[mode]]
+name = "func_off2"
+sdc = ["flow/sdc/hsf_top_func.sdc", "flow/sdc/hsf_top_off.sdc", "flow/sdc/hsf_top.sdc", "flow/sdc/hsf_top_scan.sdc"]
+vars = { HSF_ISOLATED_BANK = "2" }
+
+[[mode]]
+name = "func_off3"
+sdc = ["flow/sdc/hsf_top_func.sdc", "flow/sdc/hsf_top_off.sdc", "flow/sdc/hsf_top.sdc", "flow/sdc/hsf_top_scan.sdc"]
+vars = { HSF_ISOLATED_BANK = "3" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/hsf_top_shift.sdc", "flow/sdc/hsf_top_scan.sdc"]
+
+# own port budgets beside the locked ones: resets, test ports and shift mode
+[[timing.port]]
+name = "clk*"
+modes = ["func", "func_off0", "func_off1", "func_off2", "func_off3", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "func_off0", "func_off1", "func_off2", "func_off3", "shift"]
+input_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "func_off0", "func_off1", "func_off2", "func_off3", "shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "func_off0", "func_off1", "func_off2", "func_off3", "shift"]
+input_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func", "func_off0", "func_off1", "func_off2", "func_off3"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "func_off0", "func_off1", "func_off2", "func_off3"]
+reason = "both resets are asynchronous inputs, each released through its two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset ports bypass the synchronisers, so the tester drives every reset directly"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement"
+
+[files]
+synth = "build/flow/hsf_top/1_synth.v"
+odb = "build/flow/hsf_top/8_resize.odb"
