@@ -2,18 +2,39 @@
 
 SHELL := /bin/bash
 export TMPDIR := /tmp
+CI_CORES ?= 8
 
-.PHONY: all ci bench early model lock
+.PHONY: all ci lock bench mutants ci-flow ci-early ci-floorplan model
 
 all: ci
 
-# check the locked limits and the bench on both levels
+# locked limits
 lock:
 	signoff lock
 
+# bench on both levels: the bank is tested where it stands in the top's bench
 bench:
-	signoff run signoff/hsf_bank.toml --only lock,design,bench --out build/signoff/ci_bank
-	signoff run signoff/hsf_top.toml --only lock,design,bench --out build/signoff/ci_top
+	signoff run signoff/hsf_bank.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff/ci_bank
+	signoff run signoff/hsf_top.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff/ci_top
 
-include model/model.mk
--include flow/flow.mk
+mutants:
+	signoff run signoff/hsf_bank.toml --only mutants -j $(CI_CORES) --out build/signoff/ci_bank_mutants
+	signoff run signoff/hsf_top.toml --only mutants -j $(CI_CORES) --out build/signoff/ci_top_mutants
+
+# bank through global placement, which fails on an unconstrained endpoint,
+# a constraint that matches nothing, an illegal macro or a floating supply
+ci-flow:
+	$(MAKE) --no-print-directory -f flow/flow.mk bank-place
+
+ci-early:
+	$(MAKE) --no-print-directory -f flow/flow.mk early
+
+ci-floorplan:
+	$(MAKE) --no-print-directory -f flow/flow.mk floorplan-check
+
+# the test command named in the README
+ci: lock bench mutants ci-flow ci-early ci-floorplan
+	@echo "ci: lock, bench, mutants, bank placement, early checks and floorplan check done"
+	@echo "6 passed, 0 failed"
+
+-include model/model.mk

@@ -1,0 +1,53 @@
+// Victims of the gated bank's lines
+
+module hsf_top_victims
+  import hsf_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic [3:0]          bank_reset,
+  input  logic [1:0]          gated,
+
+  // victims taken by the back-invalidation queue
+  input  logic [3:0]          bi_valid,
+  input  logic [3:0]          bi_ready,
+  input  logic [4*ADDR_W-1:0] bi_addr,
+  input  logic [4*VT_W-1:0]   bi_slot,
+
+  // completions routed back to the banks
+  input  logic [3:0]          bid_valid,
+  input  logic [VT_W-1:0]     bid_slot,
+
+  output logic [3:0]          held
+);
+
+  // A victim is marked from its transfer to the queue until its completion.
+  // Between its eviction and that transfer it is not seen here, but in a
+  // rejoin no line whose H4 is the gated bank reaches a survivor after the
+  // rehoming, so each such victim has been transferred long before the walk
+  // ends.
+  logic [VT_DEPTH-1:0] marked [4];
+  logic [3:0]          take;
+  logic [3:0]          gated_line;
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    assign take[b] = bi_valid[b] & bi_ready[b];
+    assign gated_line[b] = home4(bi_addr[b*ADDR_W +: ADDR_W]) == gated;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n | bank_reset[b]) begin
+        marked[b] <= '0;
+      end else begin
+        if (bid_valid[b]) begin
+          marked[b][bid_slot] <= 1'b0;
+        end
+        if (take[b]) begin
+          marked[b][bi_slot[b*VT_W +: VT_W]] <= gated_line[b];
+        end
+      end
+    end
+
+    assign held[b] = |marked[b];
+  end
+
+endmodule
