@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 CI_CORES ?= 8
 
-.PHONY: all ci lock bench mutants ci-flow ci-early ci-floorplan model
+.PHONY: all ci lock bench mutants ci-flow ci-early ci-floorplan model pictures
 
 all: ci
 
@@ -38,3 +38,11 @@ ci: lock bench mutants ci-flow ci-early ci-floorplan
 	@echo "6 passed, 0 failed"
 
 -include model/model.mk
+
+# layout pictures for runs/, from the placed databases
+pictures:
+	mkdir -p build/pictures
+	PICTURE_ODB=build/flow/hsf_top/8_resize.odb PICTURE_BOXES=build/pictures/hsf_top.boxes openroad -no_init -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/hsf_top.boxes runs/hsf_top_placed.png 1600
+	PICTURE_ODB=build/flow/hsf_bank/8_resize.odb PICTURE_BOXES=build/pictures/hsf_bank.boxes openroad -no_init -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/hsf_bank.boxes runs/hsf_bank_placed.png 800
