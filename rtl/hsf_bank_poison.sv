@@ -16,8 +16,14 @@ module hsf_bank_poison
   output logic [1:0]       read_class
 );
 
+  localparam int HALF_W = SET_W / 2;
+  localparam int ROWS = 1 << HALF_W;
+
   logic [SETS-1:0] marks;
   logic [1:0]      class_bank;
+  logic [ROWS-1:0] row_select;
+  logic [ROWS-1:0] column_select;
+  logic [SETS-1:0] mark_hits;
 
   // A clear and a new mark in one cycle leave the new mark set.
   always_ff @(posedge clk) begin
@@ -38,7 +44,18 @@ module hsf_bank_poison
     end
   end
 
-  assign read_mark = marks[read_set];
+  // Read through two decoded halves of the set and an AND-OR, so that no
+  // select bit has to drive a whole mux tree.
+  for (genvar r = 0; r < ROWS; r++) begin : g_decode
+    assign row_select[r] = (read_set[SET_W-1:HALF_W] == HALF_W'(r));
+    assign column_select[r] = (read_set[HALF_W-1:0] == HALF_W'(r));
+  end
+
+  for (genvar s = 0; s < SETS; s++) begin : g_read
+    assign mark_hits[s] = marks[s] & row_select[s / ROWS] & column_select[s % ROWS];
+  end
+
+  assign read_mark = |mark_hits;
   assign read_class = class_bank;
 
 endmodule

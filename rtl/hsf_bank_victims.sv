@@ -39,6 +39,16 @@ module hsf_bank_victims
 
   localparam int COUNT_W = $clog2(VT_DEPTH + 1);
 
+  // lowest set bit, through a prefix OR of logarithmic depth
+  function automatic logic [VT_DEPTH-1:0] lowest(input logic [VT_DEPTH-1:0] bits);
+    logic [VT_DEPTH-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < VT_DEPTH; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return bits & ~below;
+  endfunction
+
   logic [VT_DEPTH-1:0]               occupied;
   logic [VT_DEPTH-1:0]               queued;
   logic [VT_DEPTH-1:0][ADDR_W-1:0]   entry_addr;
@@ -46,7 +56,11 @@ module hsf_bank_victims
   logic [VT_DEPTH-1:0]               match;
   logic [VT_DEPTH-1:0]               free_first;
   logic [VT_DEPTH-1:0]               queued_first;
+  logic [VT_DEPTH-1:0]               queued_next;
+  logic [VT_DEPTH-1:0]               queued_check;
   logic [VT_W-1:0]                   queued_index;
+  logic [ADDR_W-1:0]                 send_addr;
+  logic [AGENTS-1:0]                 send_presence;
   logic [COUNT_W-1:0]                committed;
   logic                              out_pending;
   logic                              out_taken;
@@ -89,46 +103,42 @@ module hsf_bank_victims
   assign search_hit = |match;
 
   // first free entry for the next victim
+  assign free_first = lowest(~occupied);
+
+  // The first queued victim is kept as a registered one-hot, taken from the
+  // next state of the queued bits, so the port register only needs an
+  // AND-OR of the entries.
   always_comb begin
-    free_first = '0;
-    for (int e = VT_DEPTH - 1; e >= 0; e--) begin
-      if (!occupied[e]) begin
-        free_first = '0;
-        free_first[e] = 1'b1;
+    for (int e = 0; e < VT_DEPTH; e++) begin
+      queued_next[e] = (victim_valid & free_first[e]) | (queued[e] & ~(load & queued_first[e]));
+    end
+  end
+
+  always_comb begin
+    queued_index = '0;
+    for (int e = 0; e < VT_DEPTH; e++) begin
+      if (queued_first[e]) begin
+        queued_index = queued_index | VT_W'(e);
       end
     end
   end
 
-  // first victim waiting to be sent
-  always_comb begin
-    queued_first = '0;
-    queued_index = '0;
-    for (int e = VT_DEPTH - 1; e >= 0; e--) begin
-      if (queued[e]) begin
-        queued_first = '0;
-        queued_first[e] = 1'b1;
-        queued_index = VT_W'(e);
-      end
-    end
-  end
+  assign queued_check = lowest(queued);
 
   // entry states
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupied <= '0;
       queued <= '0;
+      queued_first <= '0;
     end else begin
+      queued <= queued_next;
+      queued_first <= lowest(queued_next);
       for (int e = 0; e < VT_DEPTH; e++) begin
         if (victim_valid & free_first[e]) begin
           occupied[e] <= 1'b1;
-          queued[e] <= 1'b1;
-        end else begin
-          if (load & queued_first[e]) begin
-            queued[e] <= 1'b0;
-          end
-          if (done_valid & (done_slot == VT_W'(e))) begin
-            occupied[e] <= 1'b0;
-          end
+        end else if (done_valid & (done_slot == VT_W'(e))) begin
+          occupied[e] <= 1'b0;
         end
       end
     end
@@ -176,10 +186,19 @@ module hsf_bank_victims
     end
   end
 
+  always_comb begin
+    send_addr = '0;
+    send_presence = '0;
+    for (int e = 0; e < VT_DEPTH; e++) begin
+      send_addr = send_addr | ({ADDR_W{queued_first[e]}} & entry_addr[e]);
+      send_presence = send_presence | ({AGENTS{queued_first[e]}} & entry_presence[e]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
-      bi_addr <= entry_addr[queued_index];
-      bi_presence <= entry_presence[queued_index];
+      bi_addr <= send_addr;
+      bi_presence <= send_presence;
       bi_slot <= queued_index;
     end
   end
@@ -188,6 +207,7 @@ module hsf_bank_victims
   assert property (@(posedge clk) disable iff (!rst_n) !(victim_valid && (&occupied)));
   assert property (@(posedge clk) disable iff (!rst_n) !(victim_valid && !unreserve));
   assert property (@(posedge clk) disable iff (!rst_n) committed <= COUNT_W'(VT_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) queued_first == queued_check);
   assert property (@(posedge clk) disable iff (!rst_n) !(done_valid && (!occupied[done_slot] || queued[done_slot])));
 
 endmodule
