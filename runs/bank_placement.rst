@@ -100,3 +100,29 @@ of the outputs are placed 35 to 40 um from their pins, and each drives its pin
 through an inverter, since ``SDFH`` has only ``QN``. R4's way select, merge
 and encode into the write buffer miss by 28 ps on 344 endpoints. These are
 passed to the RTL. The SLVT share is 1.9%, and hold at SS is positive.
+
+Run 7: the secondary-result merge
+---------------------------------
+
+Run 6 read -100.1 ps, and all of its 44 worst endpoints started at
+``xb_sri_valid``, which arrives at 630 ps, and ended at the response queue's
+read count and busy flags, eleven cells behind the late valid. The response
+queue now registers the expectation of its next head for both outcomes of the
+pop, so the late valid passes only an AND, an OR across the banks and a
+select into each register. The victim table keeps its first queued entry as a
+registered one-hot, and the poison map is read through two decoded halves of
+the set index. The run was made with ``FLOW_BUILD=build/flow_timing`` on the
+same flow.
+
+.. code-block:: text
+
+   run 6:  setup_wns_ps -100.1  setup_tns_ps -5462.8  hold_wns_ps 10.3  cells 30384
+   run 7:  setup_wns_ps -33.7   setup_tns_ps -3646.0  hold_wns_ps 10.7  cells 28576
+
+Run 7 meets the placement goal of -44 ps. What is left: 31 endpoints from
+``xb_sri_*`` (worst -33.7 ps, an OR4 of the four banks' take bits driving
+five loads), 357 register-to-register endpoints in the R4 merge and encode
+into the write buffer (worst -16.8 ps), 26 register-to-output endpoints
+(worst -21.0 ps, registers that drive their port directly) and 3 into the
+macros (worst -4.0 ps). The bench passed its twelve runs on this RTL with the
+figures unchanged.

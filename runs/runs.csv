@@ -10,3 +10,4 @@ bank-place-6,hsf_bank,placement,-100.1,-5462.8,10.3,not run,not run,4823,30384,b
 top-place-1,hsf_top,placement,-26.9,-177.7,20.0,not run,not run,2975,22001,top_placement.rst
 top-place-2,hsf_top,placement,-127.8,-20413.8,27.3,not run,not run,3061,22377,top_placement.rst
 top-place-3,hsf_top,placement,-2.3,-2.3,28.2,not run,not run,3064,22322,top_placement.rst
+bank-place-7,hsf_bank,placement,-33.7,-3646.0,10.7,not run,not run,4681,28576,bank_placement.rst
