@@ -166,8 +166,8 @@ Cases from a second review
 --------------------------
 
 A second review of the plan gave five more cases. Each rule below is part of
-the specification, and the status shows whether its test has passed on the
-design.
+the specification, and the status gives the result of its test on the design as it
+stands, from the bench runs of ``make ci``.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +189,7 @@ design.
        answered all earlier requests.
      - ``+test=rejoin`` with an ADD to a migrating line between the two
        writes, and ``make model``
-     - open
+     - passes
    * - 2
      - Snoops to one migrating line every five cycles keep a secondary lookup
        outstanding at all times. The epoch bit was to drop only when that
@@ -200,7 +200,7 @@ design.
        that.
      - ``+test=review``, with a LOOKUP of one migrating line every five
        cycles through the close, and ``make model``
-     - open
+     - passes
    * - 3
      - With full survivors every insert evicts a victim. Once the BI queue
        holds any, it passes one BI every two cycles, and the rebuild takes
@@ -210,7 +210,7 @@ design.
        queue macro supplies none. Both rebuild runs use full survivors.
      - ``+test=rebuild_idle`` and ``+test=rebuild_loaded`` with full
        survivors
-     - open
+     - passes
    * - 4
      - An uncorrectable entry in a survivor cannot be copied in a rejoin, and
        bank g returns without the survivors' poison marks. After the close a
@@ -221,7 +221,7 @@ design.
        marks for its lines.
      - ``+test=rejoin`` with an uncorrectable entry and an earlier mark, and
        ``make model``
-     - open
+     - passes
    * - 5
      - Two REMOVE hits, three ADDs and two LOOKUPs to different sets on
        consecutive cycles. Only the ADDs reserved, and the last ADD found
@@ -230,4 +230,4 @@ design.
      - R1 reserves a write-buffer entry for REMOVE and SWEEP too. A scrub
        takes only a free, unreserved entry and is otherwise dropped.
      - ``+test=collide`` with that sequence, and the write-buffer assertion
-     - open
+     - passes
