@@ -443,6 +443,22 @@ and the phase of ``clk_reg``. No port accepts a transfer while the logic
 behind it is in reset. A request offered in the first cycle after a reset
 ends waits, because ``req_ready`` stays low until the clear is done.
 
+Control rules
+~~~~~~~~~~~~~
+
+A synchronised reset takes effect on the third rising edge of its clock after
+the port falls, and ends on the third after it rises. In test mode the
+``rst_n`` and ``reg_rst_n`` ports drive the resets directly, bypassing the
+synchronisers and the sequencers. A bank's clock is stopped in OFF_REQ, OFF
+and ON_REQ, and always runs in test mode. While a bank's clamps are on, every
+input of the bank but its reset and identity is driven low, including the
+first 4 cycles of INIT. After a core reset, a bank whose rail is off is
+entered in the map as the gated bank, so POWER_ON and REJOIN still work, and
+no power interrupt is raised. Each phase condition of a rebuild or rejoin must
+hold on 4 consecutive edges before the phase ends, and the rebuild's drain
+also waits for bank g's ``ctl_idle``. The rejoin's close drops the rejoin bit
+with the epoch bit.
+
 Registers
 ---------
 
@@ -548,7 +564,15 @@ not hold:
      - at once; the BIST-done interrupt follows
 
 So a register write during a rebuild or rejoin is answered as usual, except
-for a command, which is refused. ``REBUILD_CYCLES`` and the counters are
+for a command, which is refused. REBUILD is also refused while a bank is gated
+in the map, and REJOIN during BIST or while a REJOIN is held. REJOIN_WALK
+ignores its bank field, and codes 0 and 6 to 15 get SLVERR. A write pending
+when ``rst_n`` arrives gets SLVERR. Reads of ``COMMAND`` return zero, writes
+to read-only registers are ignored with OKAY, and address bits [1:0] are
+ignored. An event in the cycle of its counter's clear, or of its interrupt's
+write-one-to-clear, is kept. ``POISON[b]`` is also cleared by bank b's reset;
+the error counters are not. ``REBUILD_CYCLES`` is 32 bits wide and saturates.
+``BIST_RESULT`` is cleared only by ``rst_n``. ``REBUILD_CYCLES`` and the counters are
 kept in the core domain and cleared by ``rst_n``; ``IRQ_STATUS``,
 ``IRQ_ENABLE`` and ``ECC_INJECT`` are cleared by ``reg_rst_n``.
 
@@ -598,7 +622,8 @@ Where requests meet
        dropped without a response. During the reset and the clear after it
        ``req_ready`` is low, so nothing is accepted in the first cycle after
        the reset ends. On the AXI port, ready outputs are low during
-       ``reg_rst_n`` and may rise on the first ``clk_reg`` edge after it
+       ``reg_rst_n`` and rise on the third ``clk_reg`` edge after it, once the
+       synchroniser has passed the release
    * - a register write during a rebuild
      - every register but ``COMMAND`` behaves as usual. A ``COMMAND`` write
        is refused with SLVERR
