@@ -14,6 +14,10 @@ module hsf_top_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int REG_RESET_CYCLES = 4;
   localparam int CLEAR_CYCLES = 256;
+  localparam int ISOLATE_CYCLES = 1;
+  localparam int BANK_RESET_CYCLES = 16;
+  localparam int READY_AFTER_RELEASE = 258;
+  localparam int MARCH_OPERATIONS = 10 * 256;
   localparam longint FAR = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // register map
@@ -248,6 +252,10 @@ module hsf_top_tb;
   bit power_down_allowed [4];
   logic [3:0] last_pwr_req;
   logic [3:0] last_pwr_ack;
+  logic [3:0] last_req_ready;
+  longint ready_fall_cycle [4];
+  longint ack_fall_cycle [4];
+  bit waking [4];
 
   // resets
   int rst_low_count;
@@ -696,11 +704,33 @@ module hsf_top_tb;
         if (!pwr_ack[b] && last_pwr_ack[b]) bank_wake_cycle[b] = cycle + 16 + CLEAR_CYCLES;
       end
 
+      // sequencer timing: ISOLATE and RESET before pwr_req, PRESET and the clear before req_ready
+      for (int b = 0; b < 4; b++) begin
+        if (!req_ready[b] && last_req_ready[b]) ready_fall_cycle[b] = cycle;
+        if (pwr_req[b] && !last_pwr_req[b] && power_down_allowed[b]) begin
+          if (ready_fall_cycle[b] > rst_release_cycle + CLEAR_CYCLES && cycle - ready_fall_cycle[b] != ISOLATE_CYCLES + BANK_RESET_CYCLES) begin
+            fail($sformatf("pwr_req[%0d] rose %0d cycles after the clamps went on (ISOLATE and RESET take %0d)", b, cycle - ready_fall_cycle[b], ISOLATE_CYCLES + BANK_RESET_CYCLES));
+          end
+        end
+        if (!pwr_ack[b] && last_pwr_ack[b]) begin
+          ack_fall_cycle[b] = cycle;
+          waking[b] = 1;
+        end
+        if (req_ready[b] && !last_req_ready[b] && waking[b]) begin
+          waking[b] = 0;
+          // The release is counted either from the sequencer's INIT edge or from the first edge the bank sees it, so one cycle is allowed.
+          if (cycle - ack_fall_cycle[b] < BANK_RESET_CYCLES + READY_AFTER_RELEASE || cycle - ack_fall_cycle[b] > BANK_RESET_CYCLES + READY_AFTER_RELEASE + 1) begin
+            fail($sformatf("slice %0d ready %0d cycles after pwr_ack[%0d] fell (PRESET and the clear take %0d)", b, cycle - ack_fall_cycle[b], b, BANK_RESET_CYCLES + READY_AFTER_RELEASE));
+          end
+        end
+      end
+
       if (axi_irq && !irq_last) irq_rise_cycle = cycle;
     end
     irq_last = axi_irq;
     last_pwr_req = pwr_req;
     last_pwr_ack = pwr_ack;
+    last_req_ready = req_ready;
     for (int b = 0; b < 4; b++) begin
       if (pwr_req[b]) begin
         req_high_count[b]++;
@@ -1469,6 +1499,89 @@ module hsf_top_tb;
     model.clear_poison(b);
   endtask
 
+  // a single error at each of the 55 code bits of every way of one set, in every bank
+  task automatic sweep_single_errors(int set);
+    logic [37:0] way_line [8];
+    for (int b = 0; b < 4; b++) begin
+      for (int w = 0; w < 8; w++) begin
+        way_line[w] = make_line(set, b);
+        isolated(b, way_line[w], 0, OP_ADD);
+      end
+      clear_counts(b);
+      for (int w = 0; w < 8; w++) begin
+        if (model.find_way(b, set, way_line[w][37:8]) != w) fatal($sformatf("bench: line %h not in way %0d of bank %0d", way_line[w], w, b));
+        for (int position = 0; position < 55; position++) begin
+          inject(b, (w % 2) * 55 + position, 0, 0);
+          isolated(b, way_line[w], 1, (position % 2 == 0) ? OP_ADD : OP_REMOVE);
+          wait_injected();
+          isolated(b, way_line[w], 0, OP_LOOKUP);
+          isolated(b, way_line[w ^ 1], 0, OP_LOOKUP);
+        end
+        expect_counts(b);
+      end
+      if (model.corrected_count[b] != 8 * 55) fail($sformatf("bench: model counts %0d corrections in bank %0d, not %0d", model.corrected_count[b], b, 8 * 55));
+      section($sformatf("bank %0d: 440 single errors corrected, counted once and written back", b));
+    end
+  endtask
+
+  // reads of every set of one bank, with a line of class h4 and one of the bank's own class
+  task automatic probe_marks(int b, int g, string when);
+    for (int set = 0; set < 256; set++) begin
+      void'(send(b, make_line(set, g, (b == g) ? -1 : survivor_number(g, b)), 0, OP_LOOKUP));
+      if (b != g) void'(send(b, make_line(set, b), 0, OP_LOOKUP));
+      while (tx_queue[b].size() >= 8) tick();
+    end
+    drain();
+    section($sformatf("bank %0d: every set read %s", b, when));
+  endtask
+
+  task automatic poison_every_set(int g);
+    logic [37:0] x;
+    logic [31:0] value;
+    longint taken;
+    int w;
+
+    section($sformatf("an uncorrectable entry in every set of bank %0d", g));
+    for (int b = 0; b < 4; b++) clear_poison(b);
+    for (int set = 0; set < 256; set++) begin
+      x = make_line(set, g);
+      isolated(g, x, 1, OP_ADD, MEASURE_NONE);
+      w = model.find_way(g, set, x[37:8]);
+      inject(g, (w % 2) * 55 + 6, (w % 2) * 55 + 50, 1);
+      isolated(g, x, 2, OP_ADD, MEASURE_NONE);
+      wait_injected();
+    end
+    drain_victims();
+    reg_write(REG_IRQ_STATUS, 32'h3F);
+
+    section($sformatf("rebuild of bank %0d marks every set in each survivor", g));
+    start_rebuild(g, 0);
+    finish_rebuild(g, 20000, taken);
+    wait_off(g);
+    for (int n = 0; n < 3; n++) begin
+      int b;
+      b = survivor_bank(g, n);
+      reg_expect(REG_POISON + 12'(4 * b), 32'(model.poison_count[b]), 32'hFFFF);
+      probe_marks(b, g, "with the marks of the rebuild");
+    end
+
+    section($sformatf("rejoin of bank %0d copies the marks", g));
+    power_on(g);
+    start_rejoin(g, 0);
+    walk_rejoin(g);
+    finish_rejoin(g, 40000);
+    reg_read(REG_POISON + 12'(4 * g), value);
+    if (value[15:0] < 256) fail($sformatf("POISON[%0d] counts %0d marks after a rejoin that copied a mark of every set", g, value[15:0]));
+    probe_marks(g, g, "with the marks copied by the rejoin");
+
+    section("POISON writes clear every mark");
+    for (int b = 0; b < 4; b++) begin
+      clear_poison(b);
+      reg_expect(REG_POISON + 12'(4 * b), 32'h0, 32'hFFFF);
+    end
+    for (int b = 0; b < 4; b++) probe_marks(b, g, "after the marks were cleared");
+  endtask
+
   task automatic test_ecc();
     logic [37:0] a [2];
     logic [37:0] c [10];
@@ -1514,6 +1627,9 @@ module hsf_top_tb;
     isolated(0, a[0], 0, OP_LOOKUP);
     isolated(0, a[1], 0, OP_LOOKUP);
     expect_counts(0);
+
+    section("a single error at every bit of every way");
+    sweep_single_errors(200);
 
     section("review finding 5: double error in way 1, then a partner ADD");
     for (int k = 0; k < 10; k++) c[k] = make_line(20, 1);
@@ -1606,6 +1722,8 @@ module hsf_top_tb;
     if (value[15:0] == 0) fail("POISON[1] counts no mark after a rejoin that exported an uncorrectable entry");
     for (int k = 0; k < 16; k++) isolated(home_slice(lines[k]), lines[k], 0, OP_LOOKUP);
     for (int b = 0; b < 4; b++) if (b != 1) expect_counts(b);
+
+    poison_every_set(2);
   endtask
 
   task automatic fill_all(int per_set);
@@ -2305,8 +2423,14 @@ module hsf_top_tb;
     for (int b = 0; b < 4; b++) check_lines(pool[b]);
   endtask
 
+  // March C- makes 10 single-port operations at each of 256 addresses, and the clear follows
+  function automatic void check_bist_length(longint taken);
+    if (taken < MARCH_OPERATIONS + CLEAR_CYCLES) fail($sformatf("BIST done %0d cycles after it could start, shorter than %0d March C- operations and the %0d-cycle clear", taken, MARCH_OPERATIONS, CLEAR_CYCLES));
+  endfunction
+
   task automatic test_bist();
     logic [37:0] x;
+    longint released;
     logic [37:0] sample [$];
     hsf_request probe;
     longint rise;
@@ -2336,11 +2460,13 @@ module hsf_top_tb;
     tick(300);
     if (probe.accepted) fail("a slice request was accepted while BIST waited");
     fabric_hold = 0;
+    released = cycle;
     wait_irq(IRQ_BIST, 60000, rise);
-    section($sformatf("BIST done %0d cycles after its command", rise - started));
+    section($sformatf("BIST done %0d cycles after its command, %0d after the completions were released", rise - started, rise - released));
+    check_bist_length(rise - released);
     reg_expect(REG_BIST_RESULT, 32'h8000_0000);
     wait_response(probe);
-    if (probe.accept_cycle < started + 2560) fail($sformatf("slice request accepted %0d cycles into BIST", probe.accept_cycle - started));
+    if (probe.accept_cycle < released + MARCH_OPERATIONS + CLEAR_CYCLES) fail($sformatf("slice request accepted %0d cycles after the completions were released, before March C- and the clear can end", probe.accept_cycle - released));
     if (probe.got.hit || probe.got.error) fail($sformatf("filter not empty after BIST: %s", response_text(probe.got)));
     model.bist_clear();
     truth.delete();
@@ -2359,6 +2485,7 @@ module hsf_top_tb;
     started = cycle;
     wait_irq(IRQ_BIST, 60000, rise);
     section($sformatf("BIST done %0d cycles after its command", rise - started));
+    check_bist_length(rise - started);
     reg_expect(REG_BIST_RESULT, 32'h8003_FFFF);
     model.bist_clear();
     truth.delete();
@@ -2484,6 +2611,7 @@ module hsf_top_tb;
     traffic_run = 0;
     last_pwr_req = '0;
     last_pwr_ack = '0;
+    last_req_ready = '0;
     for (int n = 0; n < 4; n++) begin
       req_addr[n] = '0;
       req_agent[n] = '0;
@@ -2496,6 +2624,9 @@ module hsf_top_tb;
       req_high_count[n] = 0;
       req_low_count[n] = 0;
       power_down_allowed[n] = 0;
+      ready_fall_cycle[n] = 0;
+      ack_fall_cycle[n] = 0;
+      waking[n] = 0;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "collide";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
