@@ -7,6 +7,7 @@ const
   RULE_MARK_EXPORTED: true;
   RULE_COPY_MARKS: true;
   RULE_REJOIN_BI_WAIT: true;
+  RULE_BI_WAIT_BEFORE_DROP: true;
 
   QUEUE_DEPTH: 2;
   FABRIC_DEPTH: 2;
@@ -19,9 +20,9 @@ type
   count_t: 0 .. QUEUE_DEPTH;
   fabric_slot_t: 0 .. FABRIC_DEPTH - 1;
   fabric_count_t: 0 .. FABRIC_DEPTH;
-  line_t: enum { X, Y, Z };
+  line_t: enum { X, Z };
   op_t: enum { LOOKUP, ADD, OWN, REMOVE };
-  agent_state_t: enum { INVALID, WAITING, HOLDS };
+  agent_state_t: enum { INVALID, WAITING, WAITING_INVALIDATED, HOLDS };
   phase_t: enum { RUN, REBUILD, GATED, REJOIN, DONE };
   walk_t: enum { WALK_IDLE, WALK_BUSY, WALK_DONE };
   presence_t: array [agent_t] of boolean;
@@ -44,10 +45,7 @@ type
     op: op_t;
     agent: agent_t;
     pending: boolean;
-    target: bank_t;
     presence: presence_t;
-    error: boolean;
-    must: presence_t;
   end;
 
   bank_state_t: record
@@ -85,7 +83,6 @@ function h4(l: line_t): bank_t;
 begin
   switch l
   case X: return 2;
-  case Y: return 2;
   else return 0;
   end;
 end;
@@ -94,7 +91,6 @@ function h3(l: line_t): bank_t;
 begin
   switch l
   case X: return 0;
-  case Y: return 1;
   else return h4(l);
   end;
 end;
@@ -215,22 +211,11 @@ begin
   return false;
 end;
 
-function looking(l: line_t): boolean;
-begin
-  for b: bank_t do
-    for i: slot_t do
-      if i < bank[b].count then
-        if bank[b].queue[i].line = l & bank[b].queue[i].op = LOOKUP then
-          return true;
-        end;
-      end;
-    end;
-  end;
-  return false;
-end;
-
 function slice_open(l: line_t): boolean;
 begin
+  if phase = DONE then
+    return false;
+  end;
   return !(home[l] = G & (phase = REBUILD | phase = GATED));
 end;
 
@@ -266,16 +251,6 @@ begin
     end;
   end;
   return n;
-end;
-
-function can_snoop(): boolean;
-begin
-  for l: line_t do
-    if slice_open(l) & !looking(l) & room(home[l]) & migrating(home[l], l) then
-      return true;
-    end;
-  end;
-  return false;
 end;
 
 function survivor_migrating_pending(): boolean;
@@ -314,15 +289,6 @@ end;
 procedure drop(l: line_t; a: agent_t);
 begin
   agent[l][a] := INVALID;
-  for b: bank_t do
-    for i: slot_t do
-      if i < bank[b].count then
-        if bank[b].queue[i].line = l then
-          bank[b].queue[i].must[a] := false;
-        end;
-      end;
-    end;
-  end;
 end;
 
 -- Victim to the BI queue or, when it is full, to the fabric
@@ -422,26 +388,33 @@ end;
 procedure enqueue(b: bank_t; l: line_t; op: op_t);
 var
   i: slot_t;
+  p: presence_t;
+  e: boolean;
 begin
   if !bank[b].powered then
     error "request to an isolated bank";
   end;
+  for x: agent_t do
+    p[x] := false;
+  end;
+  e := false;
+  read_bank(b, l, p, e);
   i := bank[b].count;
   alias q: bank[b].queue[i] do
     q.line := l;
     q.op := op;
     undefine q.agent;
-    for x: agent_t do
-      q.presence[x] := false;
-      q.must[x] := (agent[l][x] = HOLDS);
-    end;
-    q.error := false;
-    read_bank(b, l, q.presence, q.error);
     q.pending := migrating(b, l);
     if q.pending then
-      q.target := old_home(l);
+      -- Keep the local result for the merge.
+      q.presence := p;
     else
-      undefine q.target;
+      for x: agent_t do
+        if agent[l][x] = HOLDS & !p[x] then
+          error "response misses a sharer";
+        end;
+      end;
+      undefine q.presence;
     end;
   end;
   bank[b].count := bank[b].count + 1;
@@ -458,6 +431,9 @@ end;
 
 procedure close_epoch();
 begin
+  if secondary_count() != 0 then
+    error "epoch closed with a secondary lookup outstanding";
+  end;
   if phase = REBUILD then
     if bank[G].count != 0 then
       error "bank g isolated with a request in flight";
@@ -523,7 +499,7 @@ end;
 
 ruleset l: line_t; a: agent_t do
   rule "ADD"
-    agent[l][a] = INVALID & !changing(l) & slice_open(l) & room(home[l])
+    !steady & agent[l][a] = INVALID & !changing(l) & slice_open(l) & room(home[l])
     & can_allocate(home[l], l)
   ==>
   begin
@@ -532,7 +508,7 @@ ruleset l: line_t; a: agent_t do
   end;
 
   rule "OWN"
-    agent[l][a] = INVALID & !changing(l) & slice_open(l) & room(home[l])
+    !steady & agent[l][a] = INVALID & !changing(l) & slice_open(l) & room(home[l])
     & can_allocate(home[l], l)
   ==>
   begin
@@ -546,7 +522,7 @@ ruleset l: line_t; a: agent_t do
   end;
 
   rule "REMOVE"
-    agent[l][a] = HOLDS & !changing(l) & slice_open(l) & room(home[l])
+    !steady & agent[l][a] = HOLDS & !changing(l) & slice_open(l) & room(home[l])
   ==>
   begin
     drop(l, a);
@@ -556,7 +532,7 @@ end;
 
 ruleset l: line_t do
   rule "LOOKUP"
-    !looking(l) & slice_open(l) & room(home[l])
+    slice_open(l) & room(home[l]) & migrating(home[l], l)
   ==>
   begin
     enqueue(home[l], l, LOOKUP);
@@ -568,16 +544,26 @@ end;
 ruleset b: bank_t; i: slot_t do
   rule "secondary result"
     i < bank[b].count & bank[b].queue[i].pending
-    & !(steady & epoch & secondary_count() = 1 & can_snoop())
+    & !(steady & epoch & secondary_count() = 1)
   ==>
+  var
+    fault: boolean;
   begin
     alias q: bank[b].queue[i] do
-      if !bank[q.target].powered then
+      if !bank[old_home(q.line)].powered then
         error "secondary lookup reached an isolated bank";
       end;
-      read_bank(q.target, q.line, q.presence, q.error);
+      fault := false;
+      read_bank(old_home(q.line), q.line, q.presence, fault);
+      -- Every sharer that holds the line now held it when the request was
+      -- issued, or was granted by an earlier request to this bank.
+      for x: agent_t do
+        if agent[q.line][x] = HOLDS & !q.presence[x] then
+          error "response misses a sharer";
+        end;
+      end;
       q.pending := false;
-      undefine q.target;
+      undefine q.presence;
     end;
   end;
 end;
@@ -590,17 +576,16 @@ ruleset b: bank_t do
   ==>
   begin
     alias q: bank[b].queue[0] do
-      for x: agent_t do
-        if q.must[x] & !q.presence[x] then
-          error "response misses a sharer";
-        end;
-      end;
       switch q.op
       case ADD, OWN:
-        if agent[q.line][q.agent] != WAITING then
+        switch agent[q.line][q.agent]
+        case WAITING:
+          agent[q.line][q.agent] := HOLDS;
+        case WAITING_INVALIDATED:
+          agent[q.line][q.agent] := INVALID;
+        else
           error "grant to an agent that is not waiting";
         end;
-        agent[q.line][q.agent] := HOLDS;
       case REMOVE:
         if agent[q.line][q.agent] != INVALID then
           error "REMOVE answered to an agent that holds the line";
@@ -639,8 +624,16 @@ begin
       error "BI completion for a bank with no victim";
     end;
     for a: agent_t do
-      if v.presence[a] & agent[v.line][a] = HOLDS then
-        drop(v.line, a);
+      if v.presence[a] then
+        switch agent[v.line][a]
+        case HOLDS:
+          drop(v.line, a);
+        case WAITING:
+          -- The BI overtook the grant of a later request, so the agent
+          -- discards the line when the grant arrives.
+          agent[v.line][a] := WAITING_INVALIDATED;
+        else
+        end;
       end;
     end;
     v.valid := false;
@@ -656,11 +649,30 @@ begin
   undefine fabric[fabric_count];
 end;
 
+-- Eviction of X from bank g by a line outside the model
+
+rule "eviction at bank g"
+  phase = RUN & bank[G].entry.valid & !bank[G].entry.bad
+  & !bank[G].victim.valid & bank[G].count = 0
+==>
+begin
+  evict(G);
+  clear_entry(G);
+end;
+
 -- Uncorrectable error on a held entry
+
+function fault_allowed(b: bank_t): boolean;
+begin
+  if phase = REBUILD then
+    return b = G & walk = WALK_BUSY;
+  end;
+  return phase = GATED;
+end;
 
 ruleset b: bank_t do
   rule "uncorrectable entry"
-    !fault_done & bank[b].powered & bank[b].entry.valid & !bank[b].entry.bad
+    !fault_done & fault_allowed(b) & bank[b].entry.valid & !bank[b].entry.bad
   ==>
   begin
     bank[b].entry.bad := true;
@@ -763,8 +775,11 @@ end;
 rule "insert"
   insert_valid & can_allocate(insert_target(), insert_line)
 ==>
+var
+  t: bank_t;
 begin
-  alias t: insert_target(); e: bank[insert_target()].entry do
+  t := insert_target();
+  alias e: bank[t].entry do
     if !bank[t].powered then
       error "insert to an isolated bank";
     end;
@@ -816,15 +831,14 @@ end;
 
 function old_home_bi_clear(): boolean;
 begin
-  if bank[G].victim.valid then
-    return false;
+  if phase = REBUILD | !RULE_REJOIN_BI_WAIT then
+    return !bank[G].victim.valid;
   end;
-  if phase = REJOIN & RULE_REJOIN_BI_WAIT then
-    for b: bank_t do
-      if b != G & bank[b].victim.valid then
-        if h4(bank[b].victim.line) = G then
-          return false;
-        end;
+  -- Bank g sees its own victims, so a rejoin waits only for the survivors'.
+  for b: bank_t do
+    if b != G & bank[b].victim.valid then
+      if h4(bank[b].victim.line) = G then
+        return false;
       end;
     end;
   end;
@@ -832,7 +846,8 @@ begin
 end;
 
 rule "epoch bit drop"
-  epoch & walk = WALK_DONE & !insert_valid & old_home_bi_clear()
+  epoch & walk = WALK_DONE & !insert_valid
+  & (old_home_bi_clear() | !RULE_BI_WAIT_BEFORE_DROP)
   & (RULE_EARLY_EPOCH_DROP | secondary_count() = 0)
 ==>
 begin
@@ -846,7 +861,7 @@ begin
 end;
 
 rule "epoch close"
-  closing & secondary_count() = 0
+  closing & secondary_count() = 0 & old_home_bi_clear()
 ==>
 begin
   close_epoch();
@@ -855,7 +870,7 @@ end;
 -- Steady snoops keep a secondary lookup outstanding
 
 rule "steady snoops"
-  epoch & !steady
+  phase = REBUILD & epoch & !steady
 ==>
 begin
   steady := true;

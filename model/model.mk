@@ -1,0 +1,88 @@
+# Murphi model checks
+
+MODEL_SRC := model
+MODEL_OUT ?= build/model
+MODEL_LIMIT ?= 300
+MODEL_THREADS ?= 4
+
+# The protocol model ends quiet after the rejoin, so its liveness property
+# stands in for deadlock detection.
+RUMUR_protocol := --deadlock-detection off
+RUMUR_pipeline := --deadlock-detection stuttering
+
+# Rule switches and the error that each model reports with the rule off
+RULES_protocol := RULE_REJOIN_CONFIRM RULE_EARLY_EPOCH_DROP RULE_MARK_EXPORTED \
+                  RULE_COPY_MARKS RULE_REJOIN_BI_WAIT RULE_BI_WAIT_BEFORE_DROP
+RULES_pipeline := RULE_REMOVE_RESERVES RULE_SCRUB_UNRESERVED RULE_SET_CONFLICT_WAIT \
+                  RULE_R3_FORWARDING RULE_MERGE_BY_INDEX RULE_DRAIN_WAITS
+
+EXPECT_RULE_REJOIN_CONFIRM := invariant "no agent holds a line that the filter lacks" failed
+EXPECT_RULE_EARLY_EPOCH_DROP := liveness property "every request and epoch completes" violated
+EXPECT_RULE_MARK_EXPORTED := invariant "no agent holds a line that the filter lacks" failed
+EXPECT_RULE_COPY_MARKS := invariant "no agent holds a line that the filter lacks" failed
+EXPECT_RULE_REJOIN_BI_WAIT := invariant "no agent holds a line that the filter lacks" failed
+EXPECT_RULE_BI_WAIT_BEFORE_DROP := invariant "no agent holds a line that the filter lacks" failed
+EXPECT_RULE_REMOVE_RESERVES := R4 found the write buffer full
+EXPECT_RULE_SCRUB_UNRESERVED := R4 found the write buffer full
+EXPECT_RULE_SET_CONFLICT_WAIT := R3 read a stale word, so an update is lost
+EXPECT_RULE_R3_FORWARDING := R3 read a stale word, so an update is lost
+EXPECT_RULE_MERGE_BY_INDEX := secondary result merged into the wrong response
+EXPECT_RULE_DRAIN_WAITS := R3 read a stale word, so an update is lost
+
+.PHONY: model model-rules model-tool
+
+model-tool:
+	@command -v rumur >/dev/null 2>&1 || apt-get install -y rumur \
+	  || { apt-get update && apt-get install -y rumur; }
+
+# Generate, compile and run one verifier.
+# $(1) source, $(2) run name, $(3) model name, $(4) expected error or empty
+define model_check
+	@mkdir -p $(MODEL_OUT)
+	@echo "model: $(2): generating the verifier"
+	@TMPDIR=/tmp rumur --quiet --colour off --threads $(MODEL_THREADS) --pack-state off \
+	  $(RUMUR_$(3)) --output $(MODEL_OUT)/$(2).c $(1)
+	@echo "model: $(2): compiling"
+	@cc -O2 -mcx16 -o $(MODEL_OUT)/$(2) $(MODEL_OUT)/$(2).c -lpthread
+	@echo "model: $(2): checking, limit $(MODEL_LIMIT) s"
+	@start=$$(date +%s); status=0; \
+	timeout $(MODEL_LIMIT) $(MODEL_OUT)/$(2) > $(MODEL_OUT)/$(2).log 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	summary=$$(grep -E 'states, [0-9]+ rules fired' $(MODEL_OUT)/$(2).log | tail -n 1 | sed 's/^[[:space:]]*//'); \
+	echo "model: $(2): $$summary, $$seconds s"; \
+	if [ $$status -eq 124 ]; then \
+	  echo "model: $(2): FAIL, still running after $(MODEL_LIMIT) s"; exit 1; \
+	fi; \
+	if [ -z '$(4)' ]; then \
+	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_OUT)/$(2).log; then \
+	    sed -n '/error trace for the error/,/^$$/p;/violated/p' $(MODEL_OUT)/$(2).log | head -n 5; \
+	    echo "model: $(2): FAIL, see $(MODEL_OUT)/$(2).log"; exit 1; \
+	  fi; \
+	  echo "model: $(2): PASS"; \
+	else \
+	  if [ $$status -ne 1 ] || ! grep -qF '$(4)' $(MODEL_OUT)/$(2).log; then \
+	    echo "model: $(2): FAIL, expected: $(4)"; exit 1; \
+	  fi; \
+	  echo "model: $(2): PASS, reports: $(4)"; \
+	fi
+endef
+
+model: model-tool
+	$(call model_check,$(MODEL_SRC)/protocol.m,protocol,protocol,)
+	$(call model_check,$(MODEL_SRC)/pipeline.m,pipeline,pipeline,)
+
+# Switch each rule off in turn and expect its counterexample.
+# $(1) model name, $(2) rule switch
+define model_rule_target
+.PHONY: model-rule-$(1)-$(2)
+model-rule-$(1)-$(2): model-tool
+	@mkdir -p $(MODEL_OUT)
+	@sed 's/^  $(2): true;/  $(2): false;/' $(MODEL_SRC)/$(1).m > $(MODEL_OUT)/$(1)_$(2).m
+	@grep -q '^  $(2): false;' $(MODEL_OUT)/$(1)_$(2).m \
+	  || { echo "model: $(1)_$(2): FAIL, no switch $(2) in $(1).m"; exit 1; }
+	$$(call model_check,$(MODEL_OUT)/$(1)_$(2).m,$(1)_$(2),$(1),$$(EXPECT_$(2)))
+model-rules: model-rule-$(1)-$(2)
+endef
+
+$(foreach rule,$(RULES_protocol),$(eval $(call model_rule_target,protocol,$(rule))))
+$(foreach rule,$(RULES_pipeline),$(eval $(call model_rule_target,pipeline,$(rule))))

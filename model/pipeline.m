@@ -1,0 +1,420 @@
+-- Bank pipeline R1 to R4
+
+const
+  -- design rules, true as specified
+  RULE_REMOVE_RESERVES: true;
+  RULE_SCRUB_UNRESERVED: true;
+  RULE_SET_CONFLICT_WAIT: true;
+  RULE_R3_FORWARDING: true;
+  RULE_MERGE_BY_INDEX: true;
+  RULE_DRAIN_WAITS: true;
+
+  BUFFER_DEPTH: 4;
+  VICTIM_DEPTH: 2;
+  QUEUE_DEPTH: 3;
+
+type
+  set_t: scalarset(5);
+  buffer_count_t: 0 .. BUFFER_DEPTH;
+  victim_count_t: 0 .. VICTIM_DEPTH;
+  queue_slot_t: 0 .. QUEUE_DEPTH - 1;
+  queue_count_t: 0 .. QUEUE_DEPTH;
+
+  -- OWN reserves, waits and writes exactly as ADD, so ADD stands for both.
+  kind_t: enum { LOOKUP, ADD, REMOVE, INSERT };
+  answer_t: enum { NONE, BANK_A, BANK_B };
+  epoch_t: enum { OPEN, DROPPED, CLOSED };
+
+  stage_t: record
+    valid: boolean;
+    kind: kind_t;
+    set: set_t;
+  end;
+
+  port_t: record
+    valid: boolean;
+    kind: kind_t;
+    set: set_t;
+    answer: answer_t;
+  end;
+
+  -- The buffered copy of a word is always the newest. The macro copy is
+  -- current only while no newer word waits in the buffer.
+  word_t: record
+    buffered: boolean;
+    macro_current: boolean;
+  end;
+
+var
+  port: port_t;
+  r2: stage_t;
+  r3: stage_t;
+  r4: stage_t;
+  word: array [set_t] of word_t;
+  victims: victim_count_t;
+  queue_count: queue_count_t;
+  queue: array [queue_slot_t] of answer_t;
+  epoch: epoch_t;
+  bank_epoch: boolean;
+
+-- Request classes
+
+function changing(k: kind_t): boolean;
+begin
+  return k != LOOKUP;
+end;
+
+function allocating(k: kind_t): boolean;
+begin
+  return k = ADD | k = INSERT;
+end;
+
+function from_slice(k: kind_t): boolean;
+begin
+  return k != INSERT;
+end;
+
+function buffer_reserves(k: kind_t): boolean;
+begin
+  if k = REMOVE then
+    return RULE_REMOVE_RESERVES;
+  end;
+  return changing(k);
+end;
+
+-- Occupancy and reservations held by R2 to R4
+
+function buffer_count(): buffer_count_t;
+var
+  n: 0 .. 5;
+begin
+  n := 0;
+  for s: set_t do
+    if word[s].buffered then
+      n := n + 1;
+    end;
+  end;
+  if n > BUFFER_DEPTH then
+    error "write buffer holds more words than entries";
+  end;
+  return n;
+end;
+
+function count_stages(buffer: boolean; victim: boolean; slice: boolean): 0 .. 3;
+var
+  n: 0 .. 3;
+begin
+  n := 0;
+  if r2.valid then
+    if (buffer & buffer_reserves(r2.kind)) | (victim & allocating(r2.kind))
+       | (slice & from_slice(r2.kind)) then
+      n := n + 1;
+    end;
+  end;
+  if r3.valid then
+    if (buffer & buffer_reserves(r3.kind)) | (victim & allocating(r3.kind))
+       | (slice & from_slice(r3.kind)) then
+      n := n + 1;
+    end;
+  end;
+  if r4.valid then
+    if (buffer & buffer_reserves(r4.kind)) | (victim & allocating(r4.kind))
+       | (slice & from_slice(r4.kind)) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function secondary_count(): queue_count_t;
+var
+  n: queue_count_t;
+begin
+  n := 0;
+  for i: queue_slot_t do
+    if i < queue_count then
+      if queue[i] != NONE then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- R1 admission
+
+function can_issue(): boolean;
+begin
+  if buffer_count() = BUFFER_DEPTH then
+    -- The full buffer takes the slot.
+    return false;
+  end;
+  if RULE_SET_CONFLICT_WAIT & r2.valid then
+    if changing(r2.kind) & r2.set = port.set then
+      return false;
+    end;
+  end;
+  if buffer_reserves(port.kind)
+     & buffer_count() + count_stages(true, false, false) >= BUFFER_DEPTH then
+    return false;
+  end;
+  if allocating(port.kind)
+     & victims + count_stages(false, true, false) >= VICTIM_DEPTH then
+    return false;
+  end;
+  if from_slice(port.kind) & queue_count = QUEUE_DEPTH then
+    return false;
+  end;
+  return true;
+end;
+
+procedure buffer_write(s: set_t);
+begin
+  if !word[s].buffered & buffer_count() = BUFFER_DEPTH then
+    error "R4 found the write buffer full";
+  end;
+  word[s].buffered := true;
+end;
+
+procedure buffer_drain(s: set_t);
+begin
+  word[s].macro_current := true;
+  word[s].buffered := false;
+end;
+
+procedure clear_stage(var r: stage_t);
+begin
+  r.valid := false;
+  undefine r.kind;
+  undefine r.set;
+end;
+
+procedure clear_port();
+begin
+  port.valid := false;
+  undefine port.kind;
+  undefine port.set;
+  undefine port.answer;
+end;
+
+startstate
+begin
+  clear_port();
+  clear_stage(r2);
+  clear_stage(r3);
+  clear_stage(r4);
+  for s: set_t do
+    word[s].buffered := false;
+    word[s].macro_current := true;
+  end;
+  victims := 0;
+  queue_count := 0;
+  undefine queue;
+  epoch := OPEN;
+  bank_epoch := true;
+end;
+
+-- One clock cycle of the bank. The parameters are the outcomes that depend
+-- on the data: the word to write back, whether a REMOVE hits, whether an
+-- allocation evicts, and whether a LOOKUP corrects an error.
+
+ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
+  rule "cycle"
+    (word[drain_set].buffered | !exists s: set_t do word[s].buffered end)
+    & (hit -> (r4.valid & r4.kind = REMOVE))
+    & (evict -> (r4.valid & allocating(r4.kind)))
+    & (corrected -> (r4.valid & r4.kind = LOOKUP & epoch = CLOSED))
+  ==>
+  var
+    next: stage_t;
+    drain: boolean;
+    current: boolean;
+    r4_writes: boolean;
+    reserved: 0 .. 4;
+  begin
+    r4_writes := false;
+    if r4.valid then
+      r4_writes := r4.kind = ADD | r4.kind = INSERT | (r4.kind = REMOVE & hit);
+    end;
+
+    -- Arbitrate R1
+    clear_stage(next);
+    if port.valid then
+      if can_issue() then
+        next.valid := true;
+        next.kind := port.kind;
+        next.set := port.set;
+        if from_slice(port.kind) then
+          if bank_epoch & port.answer != NONE then
+            if epoch = CLOSED then
+              error "secondary lookup sent after the epoch closed";
+            end;
+            queue[queue_count] := port.answer;
+          else
+            queue[queue_count] := NONE;
+          end;
+          queue_count := queue_count + 1;
+        end;
+        clear_port();
+      end;
+    end;
+
+    -- Give a slot that no read uses to the write-back
+    drain := !r2.valid & word[drain_set].buffered;
+    if drain & RULE_DRAIN_WAITS & r4_writes then
+      if r4.set = drain_set then
+        drain := false;
+      end;
+    end;
+
+    -- Forward the newest word of the set at R3
+    if r3.valid then
+      if RULE_R3_FORWARDING & word[r3.set].buffered then
+        current := true;
+      else
+        current := word[r3.set].macro_current;
+      end;
+      if r4_writes & r4.set = r3.set then
+        current := false;
+      end;
+      if !current then
+        error "R3 read a stale word, so an update is lost";
+      end;
+    end;
+
+    -- Write the new word at R4 and release what it did not use
+    if r4.valid then
+      if r4_writes then
+        if drain & drain_set = r4.set then
+          -- The write-back frees the entry on the same edge as the merge.
+          buffer_drain(drain_set);
+          drain := false;
+        else
+          buffer_write(r4.set);
+        end;
+        word[r4.set].macro_current := false;
+      end;
+      if corrected & !word[r4.set].buffered then
+        -- A scrub takes a free entry that no request has reserved, or is
+        -- dropped, because a later read corrects the word again. The count
+        -- includes the reservation that R1 takes in this cycle.
+        reserved := count_stages(true, false, false);
+        if next.valid then
+          if buffer_reserves(next.kind) then
+            reserved := reserved + 1;
+          end;
+        end;
+        if !RULE_SCRUB_UNRESERVED | buffer_count() + reserved < BUFFER_DEPTH then
+          if buffer_count() < BUFFER_DEPTH then
+            buffer_write(r4.set);
+          end;
+        end;
+      end;
+      if evict then
+        if victims = VICTIM_DEPTH then
+          error "R4 found the victim table full";
+        end;
+        victims := victims + 1;
+      end;
+    end;
+
+    -- Write back the chosen word
+    if drain then
+      buffer_drain(drain_set);
+    end;
+
+    -- Advance the pipeline
+    r4 := r3;
+    r3 := r2;
+    r2 := next;
+
+    -- Answer the oldest request once both halves are in
+    if queue_count > count_stages(false, false, true) then
+      if queue[0] = NONE then
+        for i: queue_slot_t do
+          if i + 1 < queue_count then
+            queue[i] := queue[i + 1];
+          end;
+        end;
+        queue_count := queue_count - 1;
+        undefine queue[queue_count];
+      end;
+    end;
+
+    -- Register the map broadcast at the bank
+    bank_epoch := (epoch = OPEN);
+  end;
+end;
+
+-- Request arrival at the input register
+
+ruleset k: kind_t; s: set_t; a: answer_t do
+  rule "request"
+    !port.valid
+    & (a = NONE | (epoch = OPEN & k = LOOKUP))
+    & (k != INSERT | epoch = OPEN)
+  ==>
+  begin
+    port.valid := true;
+    port.kind := k;
+    port.set := s;
+    port.answer := a;
+  end;
+end;
+
+-- Fabric completes a back-invalidation
+
+rule "BI completion"
+  victims > 0
+==>
+begin
+  victims := victims - 1;
+end;
+
+-- Secondary results from the two answering banks, each in its own order
+
+ruleset a: answer_t do
+  rule "secondary result"
+    a != NONE & exists i: queue_slot_t do i < queue_count & queue[i] = a end
+  ==>
+  var
+    found: boolean;
+  begin
+    if epoch = CLOSED then
+      error "secondary result after the epoch closed";
+    end;
+    found := false;
+    for i: queue_slot_t do
+      if !found & i < queue_count then
+        if RULE_MERGE_BY_INDEX then
+          if queue[i] = a then
+            queue[i] := NONE;
+            found := true;
+          end;
+        elsif queue[i] != NONE then
+          if queue[i] != a then
+            error "secondary result merged into the wrong response";
+          end;
+          queue[i] := NONE;
+          found := true;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- Epoch bit drop and close after the last secondary result
+
+rule "epoch bit drop"
+  epoch = OPEN
+==>
+begin
+  epoch := DROPPED;
+end;
+
+rule "epoch close"
+  epoch = DROPPED & !bank_epoch & secondary_count() = 0
+==>
+begin
+  epoch := CLOSED;
+end;
