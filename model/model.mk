@@ -31,6 +31,9 @@ EXPECT_RULE_DRAIN_WAITS := R3 read a stale word, so an update is lost
 
 .PHONY: model model-rules model-tool
 
+# Each verifier takes its own threads, so the checks run one at a time.
+.NOTPARALLEL: model model-rules
+
 model-tool:
 	@command -v rumur >/dev/null 2>&1 || apt-get install -y rumur \
 	  || { apt-get update && apt-get install -y rumur; }
@@ -45,25 +48,25 @@ define model_check
 	@echo "model: $(2): compiling"
 	@cc -O2 -mcx16 -o $(MODEL_OUT)/$(2) $(MODEL_OUT)/$(2).c -lpthread
 	@echo "model: $(2): checking, limit $(MODEL_LIMIT) s"
-	@start=$$(date +%s); status=0; \
+	@status=0; \
 	timeout $(MODEL_LIMIT) $(MODEL_OUT)/$(2) > $(MODEL_OUT)/$(2).log 2>&1 || status=$$?; \
-	seconds=$$(( $$(date +%s) - start )); \
-	summary=$$(grep -E 'states, [0-9]+ rules fired' $(MODEL_OUT)/$(2).log | tail -n 1 | sed 's/^[[:space:]]*//'); \
-	echo "model: $(2): $$summary, $$seconds s"; \
+	grep -E 'states, [0-9]+ rules fired' $(MODEL_OUT)/$(2).log | tail -n 1 \
+	  | sed 's/^[[:space:]]*/model: $(2): /'; \
 	if [ $$status -eq 124 ]; then \
 	  echo "model: $(2): FAIL, still running after $(MODEL_LIMIT) s"; exit 1; \
 	fi; \
 	if [ -z '$(4)' ]; then \
 	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_OUT)/$(2).log; then \
-	    sed -n '/error trace for the error/,/^$$/p;/violated/p' $(MODEL_OUT)/$(2).log | head -n 5; \
+	    sed -n '/error trace for the error/{n;n;s/^[[:space:]]*/model: $(2): /;p};/violated/{s/^[[:space:]]*/model: $(2): /;p}' \
+	      $(MODEL_OUT)/$(2).log; \
 	    echo "model: $(2): FAIL, see $(MODEL_OUT)/$(2).log"; exit 1; \
 	  fi; \
 	  echo "model: $(2): PASS"; \
 	else \
 	  if [ $$status -ne 1 ] || ! grep -qF '$(4)' $(MODEL_OUT)/$(2).log; then \
-	    echo "model: $(2): FAIL, expected: $(4)"; exit 1; \
+	    echo 'model: $(2): FAIL, expected: $(4)'; exit 1; \
 	  fi; \
-	  echo "model: $(2): PASS, reports: $(4)"; \
+	  echo 'model: $(2): PASS, reports: $(4)'; \
 	fi
 endef
 
