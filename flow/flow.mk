@@ -44,9 +44,9 @@ $(1)/klayout.lyt: $(3)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $$@ \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(STDCELL_LEFS) $(3) --reference-dir $(CURDIR)/$(1)
 
-$(1)/$(2).gds: $(1)/13_fill.odb $(1)/klayout.lyt $(4)
+$(1)/$(2).gds: $(1)/14_fill.odb $(1)/klayout.lyt $(4)
 	@echo "flow: $(2) GDS"
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(2) -rd in_def=$(CURDIR)/$(1)/13_fill.def -rd in_files="$(4)" \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(2) -rd in_def=$(CURDIR)/$(1)/14_fill.def -rd in_files="$(4)" \
 	  -rd seal_file= -rd out_file=$(CURDIR)/$$@ -rd tech_file=$(CURDIR)/$(1)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/gds.log 2>&1 || (tail -30 $(1)/logs/gds.log; exit 1)
 endef
@@ -95,31 +95,32 @@ $(eval $(call openroad_stage,$(BANK),9_report,report.tcl,$(BANK)/8_resize.odb,$(
 $(BANK)/%: export HSF_ROUTING_TOP = M6
 $(BANK)/%: export HSF_HOLD_MARGIN = 10
 $(BANK)/%: export HSF_LAYER_ADJUSTMENT = 0.25
-BANK_LATE := 10_cts 11_grt 12_route 13_fill
+BANK_LATE := 10_cts 11_grt 12_route 13_eco 14_fill
 $(foreach stage,$(BANK_LATE),$(eval $(BANK)/$(stage).stamp $(BANK)/$(stage).odb: private export HSF_CORNERS = SS FF))
 $(foreach stage,$(filter-out 10_cts,$(BANK_LATE)),$(eval $(BANK)/$(stage).stamp $(BANK)/$(stage).odb: private export HSF_CLOCKS_BUILT = 1))
 $(eval $(call openroad_stage,$(BANK),10_cts,cts.tcl,$(BANK)/8_resize.odb))
 $(eval $(call openroad_stage,$(BANK),11_grt,global_route.tcl,$(BANK)/10_cts.odb))
 $(eval $(call openroad_stage,$(BANK),12_route,detail_route.tcl,$(BANK)/11_grt.odb))
-$(eval $(call openroad_stage,$(BANK),13_fill,fill.tcl,$(BANK)/12_route.odb))
-$(foreach corner,SS FF,$(eval $(call openroad_stage,$(BANK),route_report_$(corner),report.tcl,$(BANK)/13_fill.odb,$(BANK)/reports/routed_$(corner).rpt)))
+$(eval $(call openroad_stage,$(BANK),13_eco,eco.tcl,$(BANK)/12_route.odb))
+$(eval $(call openroad_stage,$(BANK),14_fill,fill.tcl,$(BANK)/13_eco.odb))
+$(foreach corner,SS FF,$(eval $(call openroad_stage,$(BANK),route_report_$(corner),report.tcl,$(BANK)/14_fill.odb,$(BANK)/reports/routed_$(corner).rpt)))
 $(foreach corner,SS FF,$(eval $(BANK)/route_report_$(corner).stamp $(BANK)/reports/routed_$(corner).rpt: private export HSF_CORNER = $(corner)))
 $(foreach corner,SS FF,$(eval $(BANK)/route_report_$(corner).stamp $(BANK)/reports/routed_$(corner).rpt: private export HSF_CLOCKS_BUILT = 1))
 $(foreach corner,SS FF,$(eval $(BANK)/route_report_$(corner).stamp $(BANK)/reports/routed_$(corner).rpt: private export HSF_SDC = flow/sdc/hsf_bank_func.sdc flow/sdc/hsf_bank.sdc flow/sdc/hsf_bank_scan.sdc))
 $(eval $(call klayout_gds,$(BANK),hsf_bank,$(PLATFORM_DIR)/lef/fakeram_256x128.lef,$(STDCELL_GDS)))
 
-bank-route: $(BANK)/13_fill.odb $(BANK)/reports/routed_SS.rpt $(BANK)/reports/routed_FF.rpt
+bank-route: $(BANK)/14_fill.odb $(BANK)/reports/routed_SS.rpt $(BANK)/reports/routed_FF.rpt
 bank-gds: $(BANK)/hsf_bank.gds
 
 # views for the top, from the routed bank unless BANK_VIEW_SOURCE names the placed one
-BANK_VIEW_SOURCE ?= 13_fill
+BANK_VIEW_SOURCE ?= 14_fill
 $(eval $(call openroad_stage,$(BANK),abstract,bank_abstract.tcl,$(BANK)/$(BANK_VIEW_SOURCE).odb,$(BANK)/hsf_bank.lef))
 
 # timing views, one session a corner, since a session with several gives every view the slow clock-to-output
 $(foreach corner,SS TT FF,$(eval $(call openroad_stage,$(BANK),timing_$(corner),bank_timing.tcl,$(BANK)/$(BANK_VIEW_SOURCE).odb,$(BANK)/hsf_bank_$(corner).lib)))
 $(foreach corner,SS TT FF,$(eval $(BANK)/timing_$(corner).stamp $(BANK)/hsf_bank_$(corner).lib: private export HSF_CORNER = $(corner)))
-$(if $(filter 10_cts 13_fill,$(BANK_VIEW_SOURCE)),$(foreach corner,SS TT FF,$(eval $(BANK)/timing_$(corner).stamp $(BANK)/hsf_bank_$(corner).lib: private export HSF_CLOCKS_BUILT = 1)))
-$(if $(filter 13_fill,$(BANK_VIEW_SOURCE)),$(foreach corner,SS TT FF,$(eval $(BANK)/timing_$(corner).stamp $(BANK)/hsf_bank_$(corner).lib: private export HSF_EXTRACT = 1)))
+$(if $(filter 10_cts 14_fill,$(BANK_VIEW_SOURCE)),$(foreach corner,SS TT FF,$(eval $(BANK)/timing_$(corner).stamp $(BANK)/hsf_bank_$(corner).lib: private export HSF_CLOCKS_BUILT = 1)))
+$(if $(filter 14_fill,$(BANK_VIEW_SOURCE)),$(foreach corner,SS TT FF,$(eval $(BANK)/timing_$(corner).stamp $(BANK)/hsf_bank_$(corner).lib: private export HSF_EXTRACT = 1)))
 bank-views: $(BANK)/hsf_bank.lef $(BANK)/hsf_bank_SS.lib $(BANK)/hsf_bank_TT.lib $(BANK)/hsf_bank_FF.lib
 
 bank-synth: $(BANK)/1_synth.v
@@ -154,7 +155,7 @@ $(eval $(call openroad_stage,$(TOP),9_report,report.tcl,$(TOP)/8_resize.odb,$(TO
 $(TOP)/%: export HSF_ROUTING_TOP = M7
 $(TOP)/%: export HSF_HOLD_MARGIN = 10
 $(TOP)/%: export HSF_LAYER_ADJUSTMENT = 0.25
-TOP_LATE := 10_cts 11_grt 12_route 13_fill
+TOP_LATE := 10_cts 11_grt 12_route 13_eco 14_fill
 $(foreach stage,$(TOP_LATE),$(eval $(TOP)/$(stage).stamp $(TOP)/$(stage).odb: private export HSF_CORNERS = SS FF))
 $(foreach stage,$(TOP_LATE),$(eval $(TOP)/$(stage).stamp: $(BANK_VIEWS)/hsf_bank_FF.lib))
 $(TOP)/10_cts.stamp $(TOP)/10_cts.odb: private export HSF_CLOCK_BALANCE = 1
@@ -163,8 +164,9 @@ $(foreach stage,$(filter-out 10_cts,$(TOP_LATE)),$(eval $(TOP)/$(stage).stamp $(
 $(eval $(call openroad_stage,$(TOP),10_cts,cts.tcl,$(TOP)/8_resize.odb))
 $(eval $(call openroad_stage,$(TOP),11_grt,global_route.tcl,$(TOP)/10_cts.odb))
 $(eval $(call openroad_stage,$(TOP),12_route,detail_route.tcl,$(TOP)/11_grt.odb))
-$(eval $(call openroad_stage,$(TOP),13_fill,fill.tcl,$(TOP)/12_route.odb))
-$(foreach corner,SS FF,$(eval $(call openroad_stage,$(TOP),route_report_$(corner),report.tcl,$(TOP)/13_fill.odb,$(TOP)/reports/routed_$(corner).rpt)))
+$(eval $(call openroad_stage,$(TOP),13_eco,eco.tcl,$(TOP)/12_route.odb))
+$(eval $(call openroad_stage,$(TOP),14_fill,fill.tcl,$(TOP)/13_eco.odb))
+$(foreach corner,SS FF,$(eval $(call openroad_stage,$(TOP),route_report_$(corner),report.tcl,$(TOP)/14_fill.odb,$(TOP)/reports/routed_$(corner).rpt)))
 $(foreach corner,SS FF,$(eval $(TOP)/route_report_$(corner).stamp $(TOP)/reports/routed_$(corner).rpt: private export HSF_CORNER = $(corner)))
 $(foreach corner,SS FF,$(eval $(TOP)/route_report_$(corner).stamp $(TOP)/reports/routed_$(corner).rpt: private export HSF_CLOCKS_BUILT = 1))
 $(foreach corner,SS FF,$(eval $(TOP)/route_report_$(corner).stamp $(TOP)/reports/routed_$(corner).rpt: private export HSF_SDC = flow/sdc/hsf_top_func.sdc flow/sdc/hsf_top.sdc flow/sdc/hsf_top_scan.sdc))
@@ -177,7 +179,7 @@ $(TOP)/power_sources.toml: $(TOP)/6_pdn.odb scripts/power_sources.tcl
 
 top-synth: $(TOP)/1_synth.v
 top-place: $(TOP)/reports/placed.rpt
-top-route: $(TOP)/13_fill.odb $(TOP)/reports/routed_SS.rpt $(TOP)/reports/routed_FF.rpt
+top-route: $(TOP)/14_fill.odb $(TOP)/reports/routed_SS.rpt $(TOP)/reports/routed_FF.rpt
 top-gds: $(TOP)/hsf_top.gds $(TOP)/power_sources.toml
 
 # constraints and taps: the bank on its placed database, the top on its netlist

@@ -188,6 +188,7 @@ module hsf_bank
   logic [MACROS-1:0][1:0]          forward_uncorrectable;
   logic [MACROS-1:0][1:0]          forward_live;
   logic [MACROS-1:0][1:0]          forward_hit;
+  logic [MACROS-1:0][1:0][1:0]     forward_home;
   logic                            wb_unreserve;
   logic                            wb_write_valid;
   logic                            wb_write_own;
@@ -606,6 +607,7 @@ module hsf_bank
     .forward_uncorrectable(forward_uncorrectable),
     .forward_live         (forward_live),
     .forward_hit          (forward_hit),
+    .forward_home         (forward_home),
     .unreserve            (wb_unreserve),
     .write_valid          (wb_write_valid),
     .write_own            (wb_write_own),
@@ -659,6 +661,7 @@ module hsf_bank
     .forward_uncorrectable(forward_uncorrectable),
     .forward_live         (forward_live),
     .forward_hit          (forward_hit),
+    .forward_home         (forward_home),
     .vt_hit               (vt_hit),
     .vt_presence          (vt_presence),
     .r4_valid             (r4_valid),

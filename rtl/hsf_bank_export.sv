@@ -152,7 +152,16 @@ module hsf_bank_export
     end
   end
 
+  // Hold the checks until the first reset, since a random start means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // a new set arrives only as the last one finishes
-  assert property (@(posedge clk) disable iff (!rst_n) !(capture && remaining > BEATS_W'(1)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(capture && remaining > BEATS_W'(1)));
 
 endmodule

@@ -93,7 +93,16 @@ module hsf_bank_fifo #(
     assign store[e] = data;
   end
 
+  // Hold the checks until the first reset, since a random start means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check that the senders keep to the depth
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == COUNT_W'(DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(push && !pop && count == COUNT_W'(DEPTH)));
 
 endmodule

@@ -19,6 +19,7 @@ module hsf_bank_match
   input  logic [MACROS-1:0][1:0]               forward_uncorrectable,
   input  logic [MACROS-1:0][1:0]               forward_live,
   input  logic [MACROS-1:0][1:0]               forward_hit,
+  input  logic [MACROS-1:0][1:0][1:0]          forward_home,
 
   // victim table search
   input  logic                                 vt_hit,
@@ -96,8 +97,9 @@ module hsf_bank_match
     assign live[w] = forward_valid[w / 2] ? forward_live[w / 2][w % 2] : read_live[w];
     assign hit[w] = forward_valid[w / 2] ? forward_hit[w / 2][w % 2] : read_hit[w];
 
-    // home class of the entry, for sweeps and exports at R4
-    assign home[w] = home4({code[w][TAG_W-1:0], {SET_W{1'b0}}});
+    // Home class of the entry, for sweeps and exports at R4. The write
+    // buffer gives its words' classes, so the forwarding select comes last.
+    assign home[w] = forward_valid[w / 2] ? forward_home[w / 2][w % 2] : home4({read_code[w][TAG_W-1:0], {SET_W{1'b0}}});
   end
 
   // count a correction only where the macro's word is used

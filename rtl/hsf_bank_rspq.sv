@@ -307,6 +307,15 @@ module hsf_bank_rspq
     end
   end
 
+  // Hold the checks until the first reset, since a random start means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // entries
   for (genvar i = 0; i < RSPQ_DEPTH; i++) begin : g_entry
     logic [BANKS-1:0]  match;
@@ -380,19 +389,19 @@ module hsf_bank_rspq
     end
 
     // check the order of results for each entry
-    assert property (@(posedge clk) disable iff (!rst_n) !(fill && !(busy[i] && !primary[i])));
-    assert property (@(posedge clk) disable iff (!rst_n) !(arrive && !(busy[i] && primary[i] && need[i] && !second[i])));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(fill && !(busy[i] && !primary[i])));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(arrive && !(busy[i] && primary[i] && need[i] && !second[i])));
   end
 
   // every result meets an entry that waits for it
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(source_on[b] && !(busy[sri_tag[b * RSPQ_W +: RSPQ_W]])));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(source_on[b] && !(busy[sri_tag[b * RSPQ_W +: RSPQ_W]])));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(alloc && !can_alloc));
-  assert property (@(posedge clk) disable iff (!rst_n) !(ready_now && ready_early));
-  assert property (@(posedge clk) disable iff (!rst_n) !(ready_now && sri_tag[head_source * RSPQ_W +: RSPQ_W] != read_ptr));
-  assert property (@(posedge clk) disable iff (!rst_n) head_expect == head_wait_check);
-  assert property (@(posedge clk) disable iff (!rst_n) read_following == read_count + 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(alloc && !can_alloc));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(ready_now && ready_early));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(ready_now && sri_tag[head_source * RSPQ_W +: RSPQ_W] != read_ptr));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) head_expect == head_wait_check);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) read_following == read_count + 1'b1);
 
 endmodule

@@ -337,7 +337,16 @@ module hsf_bank_slot
 
   assign slk_idle = (credits == 3'd4);
 
+  // Hold the checks until the first reset, since a random start means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the credit count
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= 3'd4);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) credits <= 3'd4);
 
 endmodule

@@ -79,7 +79,6 @@ module hsf_bank_update
   logic [AGENTS-1:0]         agent_bit;
   logic                      set_hit;
   logic [ENTRY_W-1:0]        old_entry;
-  logic [TAG_W-1:0]          old_tag;
   logic [AGENTS-1:0]         old_presence;
   logic [1:0]                old_state;
   logic                      any_uncorrectable;
@@ -89,10 +88,13 @@ module hsf_bank_update
   logic [1:0]                result_state;
   logic                      updates_hit;
   logic                      allocates;
-  logic [ENTRY_W-1:0]        hit_entry;
+  logic [WAYS-1:0][ENTRY_W-1:0] way_entry;
+  logic [WAYS-1:0][CODE_W-1:0]  way_code;
+  logic [WAYS-1:0]           way_change;
+  logic [CODE_W-1:0]         hit_code;
   logic                      hit_change;
   logic [ENTRY_W-1:0]        miss_entry;
-  logic [ENTRY_W-1:0]        new_entry;
+  logic [CODE_W-1:0]         miss_code;
   logic [CODE_W-1:0]         new_code;
   logic [WAYS-1:0]           free;
   logic [WAYS-1:0]           free_way;
@@ -117,7 +119,7 @@ module hsf_bank_update
   logic [MACROS-1:0]         scrub_macro;
   logic                      scrub;
   logic [MACROS-1:0]         own_macro;
-  logic [MACROS-1:0]         write_macro;
+  logic                      own_new;
   logic [1:0][CODE_W-1:0]    half_code;
   logic [ENTRY_W-1:0]        victim_entry;
   logic                      sro_gclk;
@@ -168,7 +170,6 @@ module hsf_bank_update
   end
 
   assign set_hit = |r4_hit;
-  assign old_tag = old_entry[TAG_W-1:0];
   assign old_presence = old_entry[TAG_W+AGENTS-1:TAG_W];
   assign old_state = old_entry[ENTRY_W-1:ENTRY_W-2];
 
@@ -191,46 +192,82 @@ module hsf_bank_update
   assign updates_hit = (is_slice & (r4_request.op != OP_LOOKUP)) | is_insert;
   assign allocates = (is_slice & ((r4_request.op == OP_ADD) | (r4_request.op == OP_OWN))) | is_insert;
 
-  always_comb begin
-    hit_entry = old_entry;
-    hit_change = 1'b0;
-    miss_entry = {ST_SHARED, agent_bit, tag};
-    if (is_insert) begin
-      hit_change = |(r4_request.presence & ~old_presence);
-      hit_entry = {hit_change ? ST_SHARED : old_state, old_presence | r4_request.presence, old_tag};
-      miss_entry = {r4_request.state, r4_request.presence, tag};
-    end else begin
-      case (r4_request.op)
-        OP_ADD: begin
-          hit_change = ~|(old_presence & agent_bit) | (old_state != ST_SHARED);
-          hit_entry = {ST_SHARED, old_presence | agent_bit, old_tag};
-        end
-        OP_OWN: begin
-          hit_change = (old_presence != agent_bit) | (old_state != ST_UNIQUE);
-          hit_entry = {ST_UNIQUE, agent_bit, old_tag};
-          miss_entry = {ST_UNIQUE, agent_bit, tag};
-        end
-        OP_REMOVE: begin
-          hit_change = |(old_presence & agent_bit);
-          if ((old_presence & ~agent_bit) == '0) begin
-            hit_entry = '0;
-          end else begin
-            hit_entry = {old_state, old_presence & ~agent_bit, old_tag};
+  // Update and encode every way's entry as if it hit, so that the late hit
+  // bits only select a finished code word. No two ways hold one tag.
+  for (genvar w = 0; w < WAYS; w++) begin : g_update
+    logic [ENTRY_W-1:0] entry;
+    logic [TAG_W-1:0]   entry_tag;
+    logic [AGENTS-1:0]  entry_presence;
+    logic [1:0]         entry_state;
+
+    assign entry = r4_code[w][ENTRY_W-1:0];
+    assign entry_tag = entry[TAG_W-1:0];
+    assign entry_presence = entry[TAG_W+AGENTS-1:TAG_W];
+    assign entry_state = entry[ENTRY_W-1:ENTRY_W-2];
+
+    always_comb begin
+      way_entry[w] = entry;
+      way_change[w] = 1'b0;
+      if (is_insert) begin
+        way_change[w] = |(r4_request.presence & ~entry_presence);
+        way_entry[w] = {way_change[w] ? ST_SHARED : entry_state, entry_presence | r4_request.presence, entry_tag};
+      end else begin
+        case (r4_request.op)
+          OP_ADD: begin
+            way_change[w] = ~|(entry_presence & agent_bit) | (entry_state != ST_SHARED);
+            way_entry[w] = {ST_SHARED, entry_presence | agent_bit, entry_tag};
           end
-        end
-        default: begin
-          hit_change = 1'b0;
-        end
-      endcase
+          OP_OWN: begin
+            way_change[w] = (entry_presence != agent_bit) | (entry_state != ST_UNIQUE);
+            way_entry[w] = {ST_UNIQUE, agent_bit, entry_tag};
+          end
+          OP_REMOVE: begin
+            way_change[w] = |(entry_presence & agent_bit);
+            if ((entry_presence & ~agent_bit) == '0) begin
+              way_entry[w] = '0;
+            end else begin
+              way_entry[w] = {entry_state, entry_presence & ~agent_bit, entry_tag};
+            end
+          end
+          default: begin
+            way_change[w] = 1'b0;
+          end
+        endcase
+      end
+    end
+
+    hsf_ecc_encode u_encode (
+      .data(way_entry[w]),
+      .code(way_code[w])
+    );
+  end
+
+  always_comb begin
+    hit_code = '0;
+    hit_change = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (r4_hit[w]) begin
+        hit_code = hit_code | way_code[w];
+        hit_change = hit_change | way_change[w];
+      end
     end
   end
 
-  assign new_entry = set_hit ? hit_entry : miss_entry;
+  always_comb begin
+    miss_entry = {ST_SHARED, agent_bit, tag};
+    if (is_insert) begin
+      miss_entry = {r4_request.state, r4_request.presence, tag};
+    end else if (r4_request.op == OP_OWN) begin
+      miss_entry = {ST_UNIQUE, agent_bit, tag};
+    end
+  end
 
   hsf_ecc_encode u_encode (
-    .data(new_entry),
-    .code(new_code)
+    .data(miss_entry),
+    .code(miss_code)
   );
+
+  assign new_code = set_hit ? hit_code : miss_code;
 
   // Allocation takes the first invalid way, else the first way from the
   // rotating pointer that is not uncorrectable.
@@ -303,45 +340,55 @@ module hsf_bank_update
   assign scrub = ~own_write & (|r4_corrected) & (r4_request.wb_reserved | wb_scrub_room);
 
   // The word of the own write is known early, whether it happens is not.
+  // Both choices of word are built from early selects, and the late own
+  // write only picks one.
   assign own_macro = is_sweep ? pass_macro : target_macro;
-  assign write_macro = own_write ? own_macro : scrub_macro;
+  assign own_new = ~is_sweep;
 
   // Build the word. An uncorrectable partner keeps its stored 55 bits.
   for (genvar h = 0; h < 2; h++) begin : g_half
-    logic [CODE_W-1:0] kept;
-    logic              kept_uncorrectable;
-    logic              kept_clear;
+    logic [CODE_W-1:0] own_kept;
+    logic              own_uncorrectable;
+    logic              own_clear;
+    logic [CODE_W-1:0] scrub_kept;
+    logic              scrub_uncorrectable;
+    logic              scrub_clear;
+    logic              own_replace;
+    logic [CODE_W-1:0] own_code;
+    logic [CODE_W-1:0] scrub_code;
 
     always_comb begin
-      kept = '0;
-      kept_uncorrectable = 1'b0;
-      kept_clear = 1'b0;
+      own_kept = '0;
+      own_uncorrectable = 1'b0;
+      own_clear = 1'b0;
+      scrub_kept = '0;
+      scrub_uncorrectable = 1'b0;
+      scrub_clear = 1'b0;
       for (int j = 0; j < MACROS; j++) begin
-        if (write_macro[j]) begin
-          kept = kept | r4_code[2 * j + h];
-          kept_uncorrectable = kept_uncorrectable | r4_uncorrectable[2 * j + h];
-          kept_clear = kept_clear | sweep_clear[2 * j + h];
+        if (own_macro[j]) begin
+          own_kept = own_kept | r4_code[2 * j + h];
+          own_uncorrectable = own_uncorrectable | r4_uncorrectable[2 * j + h];
+          own_clear = own_clear | sweep_clear[2 * j + h];
+        end
+        if (scrub_macro[j]) begin
+          scrub_kept = scrub_kept | r4_code[2 * j + h];
+          scrub_uncorrectable = scrub_uncorrectable | r4_uncorrectable[2 * j + h];
+          scrub_clear = scrub_clear | sweep_clear[2 * j + h];
         end
       end
     end
 
-    always_comb begin
-      if (own_write & ~is_sweep & (target_half == 1'(h))) begin
-        half_code[h] = new_code;
-      end else if (kept_clear) begin
-        half_code[h] = '0;
-      end else begin
-        half_code[h] = kept;
-      end
-    end
-
-    assign wb_write_uncorrectable[h] = kept_uncorrectable & ~(own_write & ~is_sweep & (target_half == 1'(h)));
+    assign own_replace = own_new & (target_half == 1'(h));
+    assign own_code = own_replace ? new_code : (own_clear ? '0 : own_kept);
+    assign scrub_code = scrub_clear ? '0 : scrub_kept;
+    assign half_code[h] = own_write ? own_code : scrub_code;
+    assign wb_write_uncorrectable[h] = own_write ? (own_uncorrectable & ~own_replace) : scrub_uncorrectable;
   end
 
   always_comb begin
     wb_write_macro = '0;
     for (int j = 0; j < MACROS; j++) begin
-      if (write_macro[j]) begin
+      if (own_write ? own_macro[j] : scrub_macro[j]) begin
         wb_write_macro = wb_write_macro | MACRO_W'(j);
       end
     end
@@ -412,8 +459,17 @@ module hsf_bank_update
     end
   end
 
+  // Hold the checks until the first reset, since a random start means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // a changing request never meets two ways with its tag
-  assert property (@(posedge clk) disable iff (!rst_n) !(r4_valid && (r4_hit & (r4_hit - 1'b1)) != '0));
-  assert property (@(posedge clk) disable iff (!rst_n) !(r4_valid && own_write && !sweep_write && !r4_request.wb_reserved));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(r4_valid && (r4_hit & (r4_hit - 1'b1)) != '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(r4_valid && own_write && !sweep_write && !r4_request.wb_reserved));
 
 endmodule

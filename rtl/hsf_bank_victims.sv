@@ -203,11 +203,20 @@ module hsf_bank_victims
     end
   end
 
+  // Hold the checks until the first reset, since a random start means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check reservations and completions
-  assert property (@(posedge clk) disable iff (!rst_n) !(victim_valid && (&occupied)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(victim_valid && !unreserve));
-  assert property (@(posedge clk) disable iff (!rst_n) committed <= COUNT_W'(VT_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) queued_first == queued_check);
-  assert property (@(posedge clk) disable iff (!rst_n) !(done_valid && (!occupied[done_slot] || queued[done_slot])));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(victim_valid && (&occupied)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(victim_valid && !unreserve));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) committed <= COUNT_W'(VT_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) queued_first == queued_check);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(done_valid && (!occupied[done_slot] || queued[done_slot])));
 
 endmodule

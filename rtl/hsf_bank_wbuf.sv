@@ -25,6 +25,7 @@ module hsf_bank_wbuf
   output logic [MACROS-1:0][1:0]            forward_uncorrectable,
   output logic [MACROS-1:0][1:0]            forward_live,
   output logic [MACROS-1:0][1:0]            forward_hit,
+  output logic [MACROS-1:0][1:0][1:0]       forward_home,
 
   // R4 write
   input  logic                              unreserve,
@@ -110,11 +111,13 @@ module hsf_bank_wbuf
   // so that R3 selects hit bits rather than words before its compare.
   logic [WB_DEPTH-1:0][1:0] entry_live;
   logic [WB_DEPTH-1:0][1:0] entry_hit;
+  logic [WB_DEPTH-1:0][1:0][1:0] entry_home;
 
   for (genvar e = 0; e < WB_DEPTH; e++) begin : g_compare
     for (genvar h = 0; h < 2; h++) begin : g_half
       assign entry_live[e][h] = (entry_word[e][CODE_W * h + ENTRY_W - 1 -: 2] != ST_INVALID) & ~entry_uncorrectable[e][h];
       assign entry_hit[e][h] = entry_live[e][h] & (entry_word[e][CODE_W * h +: TAG_W] == forward_tag);
+      assign entry_home[e][h] = home4({entry_word[e][CODE_W * h +: TAG_W], {SET_W{1'b0}}});
     end
   end
 
@@ -123,6 +126,7 @@ module hsf_bank_wbuf
     logic [WB_DEPTH-1:0] match;
     logic [1:0]          live;
     logic [1:0]          hit;
+    logic [1:0][1:0]     home;
 
     for (genvar e = 0; e < WB_DEPTH; e++) begin : g_entry
       assign match[e] = valid[e] & (entry_set[e] == forward_set) & (entry_macro[e] == MACRO_W'(j));
@@ -136,12 +140,14 @@ module hsf_bank_wbuf
       uncorrectable = '0;
       live = '0;
       hit = '0;
+      home = '0;
       for (int e = 0; e < WB_DEPTH; e++) begin
         if (match[e]) begin
           word = word | entry_word[e];
           uncorrectable = uncorrectable | entry_uncorrectable[e];
           live = live | entry_live[e];
           hit = hit | entry_hit[e];
+          home = home | entry_home[e];
         end
       end
     end
@@ -151,6 +157,7 @@ module hsf_bank_wbuf
     assign forward_uncorrectable[j] = uncorrectable;
     assign forward_live[j] = live;
     assign forward_hit[j] = hit;
+    assign forward_home[j] = home;
   end
 
   // A write merges into the entry of its word, else it takes the first free
@@ -239,10 +246,19 @@ module hsf_bank_wbuf
     assign entry_uncorrectable[e] = stored_uncorrectable;
   end
 
+  // Hold the checks until the first reset, since a random start means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // R4 must always find room, since R1 reserves for every changing request
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && !(|(write_own ? same_own : same_scrub)) && (&valid)));
-  assert property (@(posedge clk) disable iff (!rst_n) total <= (COUNT_W + 1)'(WB_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) !(unreserve && reserved == '0 && !reserve));
-  assert property (@(posedge clk) disable iff (!rst_n) !(drain && !pending_any));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(write_valid && !(|(write_own ? same_own : same_scrub)) && (&valid)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) total <= (COUNT_W + 1)'(WB_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(unreserve && reserved == '0 && !reserve));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(drain && !pending_any));
 
 endmodule

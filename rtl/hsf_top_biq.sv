@@ -317,9 +317,18 @@ module hsf_top_biq
     assign bi_idle[b] = (queued[b] == 6'd0) & ~bi_valid[b] & ~bid_valid[b];
   end
 
+  // Hold the checks until the first reset, since a random start means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the queue bounds
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(write_pending && stored == CAPACITY));
       assert (!(read_pending && hold_valid));
       assert (!(issue && !done_valid && in_use == FABRIC_CREDITS));

@@ -25,9 +25,18 @@ module hsf_top_credit #(
     end
   end
 
+  // Hold the checks until the first reset, since a random start means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A take must find a credit, and a return must never exceed the total.
   always_ff @(posedge clk) begin
-    if (rst_n && !clear) begin
+    if (rst_n && checks_armed && !clear) begin
       assert (!(take && !give && count == '0));
       assert (!(give && count == FULL));
     end

@@ -67,9 +67,18 @@ module hsf_top_fifo #(
     end
   end
 
+  // Hold the checks until the first reset, since a random start means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check for overflow and underflow
   always_ff @(posedge clk) begin
-    if (rst_n && !clear) begin
+    if (rst_n && checks_armed && !clear) begin
       assert (!(store && !remove && count == COUNT_W'(DEPTH)));
       assert (!(pop && !out_valid));
     end

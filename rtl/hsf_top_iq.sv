@@ -116,9 +116,18 @@ module hsf_top_iq (
 
   assign empty = free == CAPACITY;
 
+  // Hold the checks until the first reset, since a random start means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the queue bounds and the port hazard
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(write && free == 8'd0));
       assert (!(sram_write && stored == CAPACITY));
       assert (!(sram_write && sram_read && write_pointer == read_pointer));

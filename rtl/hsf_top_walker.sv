@@ -300,9 +300,18 @@ module hsf_top_walker
     end
   end
 
+  // Hold the checks until the first reset, since a random start means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the beat order and the reservation
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(beat_done && in_flight == 4'd0));
       assert (!(entry_beat && mark_seen));
       assert (!(entry_write && export_writes == 4'd9));

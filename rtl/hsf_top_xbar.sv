@@ -286,9 +286,18 @@ module hsf_top_xbar
 
   assign cmd_idle = (&command_full) & (&unacked_zero);
 
+  // Hold the checks until the first reset, since a random start means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the credit discipline of the sources and the banks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int s = 0; s < 4; s++) begin
         assert (!(arrival[s] && buffer_count[s] == 3'd4));
         assert (!(pending_sum[s] < 5'(results[s]) && !bank_reset[s]));

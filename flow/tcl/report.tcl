@@ -3,8 +3,7 @@
 source flow/tcl/setup.tcl
 if {[info exists ::env(HSF_CLOCKS_BUILT)]} {
   set_propagated_clock [all_clocks]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  read_extracted_parasitics [file rootname $::env(HSF_OUT)].spef
 } else {
   estimate_parasitics -placement
 }

@@ -43,6 +43,28 @@ if {[file extension $::env(HSF_IN)] eq ".v"} {
 }
 source $platform_dir/setRC.tcl
 
+# Estimate signal wires at M2 and M3, where most nets run, since the platform's average is below both.
+set_wire_rc -signal -layers {M2 M3}
+
+# Extract a routed database and annotate the timer from the SPEF, since extraction alone leaves the timer's wires empty.
+# The technology LEF gives the cuts no resistance, so take the platform's figures for them.
+# The kit has one set of extraction rules, so a session with several corners reads the same SPEF for each.
+proc read_extracted_parasitics {spef {corners {}}} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  if {[llength $corners] > 1} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
 # Keep RVT for the constraints' port drivers, and leave the cells that the platform bars for pin access.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* *_ASAP7_75t_R}]
 
