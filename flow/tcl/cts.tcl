@@ -20,6 +20,33 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Move each clock buffer that drives registers alone to the middle of its registers, since the tree builder leaves
+# some at a branch point up to 35 um from their sinks, where the leaf wire's slew passes 60 ps at the typical corner.
+set moved_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    if {$pin eq $output} continue
+    if {[[$pin getMTerm] getName] ne "CLK"} {
+      set xs {}
+      break
+    }
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set middle [expr {[llength $xs] / 2}]
+  $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+  incr moved_buffers
+}
+puts "cts: $moved_buffers leaf buffers moved to their registers"
 estimate_parasitics -placement
 detailed_placement
 
