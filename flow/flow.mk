@@ -22,7 +22,7 @@ strip_parameters = python3 -c 'import re, sys; text = open(sys.argv[1]).read(); 
 
 # ORFS synthesis: $(1) level folder, $(2) design, $(3) config, $(4) RTL, $(5) black boxes
 define orfs_synth
-$(1)/1_synth.stamp: FORCE $(4) $(3)
+$(1)/1_synth.stamp: FORCE $(4) $(3) $(wildcard $(dir $(3))*.tcl)
 	@HSF_STAMP_SETTINGS="$$(SYNTH_DONT_USE) $(4)" flow/hash.sh $$@ $$(filter-out FORCE,$$^)
 
 $(1)/1_synth.v: $(1)/1_synth.stamp
@@ -130,11 +130,11 @@ bank-place: $(BANK)/reports/placed.rpt
 TOP ?= $(FLOW_BUILD)/hsf_top
 BANK_VIEWS ?= $(BANK)
 TOP_RTL ?= $(call design_files,design.json)
-hsf_top_INPUTS := flow/sdc/hsf_top.sdc flow/sdc/hsf_top_scan.sdc $(BANK_VIEWS)/hsf_bank.lef $(BANK_VIEWS)/hsf_bank_SS.lib
+hsf_top_INPUTS := flow/sdc/hsf_top.sdc flow/sdc/hsf_top_flow.sdc flow/sdc/hsf_top_scan.sdc $(BANK_VIEWS)/hsf_bank.lef $(BANK_VIEWS)/hsf_bank_SS.lib
 $(TOP)/%: export HSF_DESIGN = hsf_top
 $(TOP)/%: export HSF_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(BANK_VIEWS)/hsf_bank.lef
 $(TOP)/%: export HSF_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(BANK_VIEWS)/hsf_bank_SS.lib
-$(TOP)/%: export HSF_SDC = flow/sdc/hsf_top.sdc flow/sdc/hsf_top_scan.sdc
+$(TOP)/%: export HSF_SDC = flow/sdc/hsf_top.sdc flow/sdc/hsf_top_flow.sdc flow/sdc/hsf_top_scan.sdc
 $(TOP)/%: export HSF_DENSITY = 0.60
 $(TOP)/%: export HSF_SYNC_FIRST = *.meta*
 $(TOP)/%: export HSF_ASYNC_INPUTS = rst_n reg_rst_n scan_clk

@@ -7,6 +7,7 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(HSF_RTL)
 export SDC_FILE = $(HSF_ROOT)/flow/sdc/hsf_bank.sdc
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(HSF_ROOT)/flow/bank/keep_registers.tcl
 
 # macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
