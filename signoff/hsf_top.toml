@@ -97,11 +97,21 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func", "func_off0", "func_off1", "func_off2", "func_off3"]
 reason = "both resets are asynchronous inputs, each released through its two-flop synchroniser"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset ports bypass the synchronisers, so the tester drives every reset directly"
+# unread register-port bits
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the registers are words on word addresses, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wstrb"]
+reason = "byte strobes are ignored and every register write is a whole word, as the interface specification's register section states"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[7]", "axi_wdata[15]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "no writable register has a field at these bit positions, so writes to them are ignored"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -9,6 +9,9 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds both resets released while it shifts, since in test mode they reach the registers past the synchronisers.
+set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

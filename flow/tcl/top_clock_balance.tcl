@@ -84,13 +84,30 @@ foreach lib $::env(HSF_LIBS) {
 if {$insertion eq ""} {
   error "balance: the bank's slow view gives no insertion delay"
 }
-set targets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "hsf_bank"} {
-    set pin_arrival [arrival_ps [lindex [get_pins [$inst getName]/clk] 0] clk]
-    lappend targets [expr {$pin_arrival + $insertion}]
-    puts [format "balance: %s clock pin at %.1f ps, its registers at %.1f ps" [$inst getName] $pin_arrival [expr {$pin_arrival + $insertion}]]
+set banks [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "hsf_bank" ? $inst : [continue]}}]
+
+# Delay the clock pins of the banks nearer the root until each meets the latest, since each bank's gate drives a wire of its own length.
+for {set round 0} {$round < 3} {incr round} {
+  set arrivals [lmap inst $banks {arrival_ps [lindex [get_pins [$inst getName]/clk] 0] clk}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set moved 0
+  foreach inst $banks arrival $arrivals {
+    set short [expr {$latest - $arrival}]
+    puts [format "balance: %s clock pin at %.1f ps, %.1f ps before the latest bank" [$inst getName] $arrival $short]
+    if {$short < 10.0} continue
+    add_delay [[$inst findITerm clk] getNet] [expr {max(1, int($short / 25.0))}] clock_delay_[$inst getName]
+    incr moved
   }
+  if {!$moved} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set targets {}
+foreach inst $banks {
+  set pin_arrival [arrival_ps [lindex [get_pins [$inst getName]/clk] 0] clk]
+  lappend targets [expr {$pin_arrival + $insertion}]
+  puts [format "balance: %s clock pin at %.1f ps, its registers at %.1f ps" [$inst getName] $pin_arrival [expr {$pin_arrival + $insertion}]]
 }
 set target [expr {[tcl::mathop::+ {*}$targets] / [llength $targets]}]
 
