@@ -101,10 +101,13 @@ Each bank runs a six-stage pipeline on ``clk``.
        an estimate), syndromes of the eight entries
    * - R3
      - correction, forwarding from the write buffer, tag compare, victim-table
-       search
+       search. The write buffer gives the H4 class of its words with them, so
+       the forwarding select comes last.
    * - R4
      - way selection, merge, new word and its code into the write buffer,
-       response register
+       response register. Every way's entry is updated and encoded as if it
+       hit, so the hit bits select a finished code word, and the own and
+       scrub words are both built before the own write picks one.
    * - R5
      - response at the port, through the clamp in the top
 

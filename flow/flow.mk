@@ -112,9 +112,12 @@ $(eval $(call klayout_gds,$(BANK),hsf_bank,$(PLATFORM_DIR)/lef/fakeram_256x128.l
 bank-route: $(BANK)/14_fill.odb $(BANK)/reports/routed_SS.rpt $(BANK)/reports/routed_FF.rpt
 bank-gds: $(BANK)/hsf_bank.gds
 
-# views for the top, from the routed bank unless BANK_VIEW_SOURCE names the placed one
+# Write the abstract from the routed bank always, because the bank's router also uses the die margin below its core.
+# An abstract of the bank after its tree stops its obstructions at the core, and the top then routes over the bank's wires there.
+$(eval $(call openroad_stage,$(BANK),abstract,bank_abstract.tcl,$(BANK)/14_fill.odb,$(BANK)/hsf_bank.lef))
+
+# timing views for the top, from the routed bank unless BANK_VIEW_SOURCE names the one after its tree
 BANK_VIEW_SOURCE ?= 14_fill
-$(eval $(call openroad_stage,$(BANK),abstract,bank_abstract.tcl,$(BANK)/$(BANK_VIEW_SOURCE).odb,$(BANK)/hsf_bank.lef))
 
 # timing views, one session a corner, since a session with several gives every view the slow clock-to-output
 $(foreach corner,SS TT FF,$(eval $(call openroad_stage,$(BANK),timing_$(corner),bank_timing.tcl,$(BANK)/$(BANK_VIEW_SOURCE).odb,$(BANK)/hsf_bank_$(corner).lib)))
