@@ -662,10 +662,13 @@ requesting bank, from bank 3 to bank 0 in the longest case. Of the 888 ps,
 of this length, which leaves about 833 ps. The wire and the merge are
 estimated at about 630 ps at SS, so about 200 ps remain.
 
-At the partition boundary the sending bank keeps 888 - 25 - 818 = 45 ps from
-its register to its pin, and the receiving bank keeps 888 - 25 - 630 = 233 ps
+At the partition boundary the sending bank keeps 888 - 25 - 708 = 155 ps from
+its register to its pin, and the receiving bank keeps 888 - 25 - 560 = 303 ps
 from its pin to the merge register. The wire in the top has the remaining
-863 - 45 - 233 = 585 ps, about 1.2 ps a micron over 490 um.
+863 - 155 - 303 = 405 ps, about 0.83 ps a micron over 490 um. The receiving
+side takes the larger share because the merge selects the response queue's
+next state from the arriving valid bits, a select that fans out to about 35
+registers.
 
 SRAM timing and hold
 ~~~~~~~~~~~~~~~~~~~~

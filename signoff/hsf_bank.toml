@@ -59,13 +59,13 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "xb_sro_*"
 modes = ["func"]
-output_ns = [0.0, 0.738]
+output_ns = [0.0, 0.708]
 load_ff = 4.0
 
 [[timing.port]]
 name = "xb_sri_*"
 modes = ["func"]
-input_ns = [0.0, 0.630]
+input_ns = [0.0, 0.560]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -113,5 +113,5 @@ to_ns = "workload_peak_end_ns"
 
 [files]
 synth = "build/flow/hsf_bank/1_synth.v"
-odb = "build/flow/hsf_bank/13_fill.odb"
+odb = "build/flow/hsf_bank/14_fill.odb"
 gds = "build/flow/hsf_bank/hsf_bank.gds"

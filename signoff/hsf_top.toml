@@ -131,5 +131,5 @@ built = "build/flow/hsf_top/power_sources.toml"
 
 [files]
 synth = "build/flow/hsf_top/1_synth.v"
-odb = "build/flow/hsf_top/13_fill.odb"
+odb = "build/flow/hsf_top/14_fill.odb"
 gds = "build/flow/hsf_top/hsf_top.gds"

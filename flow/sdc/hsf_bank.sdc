@@ -58,9 +58,9 @@ set_output_delay {*}$core -max 688 $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
 
 # secondary result, from the answering bank's boundary register over 490 um of top wire into the merge
-set_output_delay {*}$core -max 738 $result_outputs
+set_output_delay {*}$core -max 708 $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
-set_input_delay {*}$core -max 630 $result_inputs
+set_input_delay {*}$core -max 560 $result_inputs
 set_input_delay {*}$core -min 0 $result_inputs
 
 # memory BIST bus, registered in the controller and in each wrapper
