@@ -190,6 +190,7 @@ module hsf_bank
   logic [MACROS-1:0][1:0]          forward_hit;
   logic [MACROS-1:0][1:0][1:0]     forward_home;
   logic                            wb_unreserve;
+  logic                            wb_write_early;
   logic                            wb_write_valid;
   logic                            wb_write_own;
   logic [MACROS-1:0]               wb_own_macro;
@@ -609,6 +610,7 @@ module hsf_bank
     .forward_hit          (forward_hit),
     .forward_home         (forward_home),
     .unreserve            (wb_unreserve),
+    .write_early          (wb_write_early),
     .write_valid          (wb_write_valid),
     .write_own            (wb_write_own),
     .own_macro            (wb_own_macro),
@@ -696,6 +698,7 @@ module hsf_bank
     .r4_poisoned           (r4_poisoned),
     .wb_scrub_room         (wb_scrub_room),
     .wb_unreserve          (wb_unreserve),
+    .wb_write_early        (wb_write_early),
     .wb_write_valid        (wb_write_valid),
     .wb_write_own          (wb_write_own),
     .wb_own_macro          (wb_own_macro),

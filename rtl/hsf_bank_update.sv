@@ -24,6 +24,7 @@ module hsf_bank_update
   // write buffer
   input  logic                              wb_scrub_room,
   output logic                              wb_unreserve,
+  output logic                              wb_write_early,
   output logic                              wb_write_valid,
   output logic                              wb_write_own,
   output logic [MACROS-1:0]                 wb_own_macro,
@@ -394,6 +395,8 @@ module hsf_bank_update
     end
   end
 
+  // A write needs a changing request or a corrected word, both known from registers.
+  assign wb_write_early = r4_valid & (r4_request.changing | (|r4_corrected));
   assign wb_write_valid = r4_valid & (own_write | scrub);
   assign wb_write_own = own_write;
   assign wb_own_macro = own_macro;

@@ -64,6 +64,8 @@ module hsf_bank_victims
   logic [COUNT_W-1:0]                committed;
   logic                              out_pending;
   logic                              out_taken;
+  logic                              taken_next;
+  logic                              pending_next;
   logic                              load;
   logic                              give_back;
   logic [COUNT_W-1:0]                committed_kept;
@@ -167,22 +169,22 @@ module hsf_bank_victims
   end
 
   // The port register learns of a transfer one cycle late, through the
-  // registered ready, so it offers a victim at most every second cycle.
-  assign bi_valid = out_pending & ~out_taken;
+  // registered ready, so it offers a victim at most every second cycle. The
+  // valid is registered from the next states, so the port sees a register.
   assign bi_pending = out_pending;
   assign load = (~out_pending | out_taken) & (|queued);
+  assign taken_next = bi_valid & bi_ready;
+  assign pending_next = load | (out_pending & ~out_taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_pending <= 1'b0;
       out_taken <= 1'b0;
+      bi_valid <= 1'b0;
     end else begin
-      out_taken <= bi_valid & bi_ready;
-      if (load) begin
-        out_pending <= 1'b1;
-      end else if (out_taken) begin
-        out_pending <= 1'b0;
-      end
+      out_taken <= taken_next;
+      out_pending <= pending_next;
+      bi_valid <= pending_next & ~taken_next;
     end
   end
 

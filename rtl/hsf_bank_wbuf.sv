@@ -29,6 +29,7 @@ module hsf_bank_wbuf
 
   // R4 write
   input  logic                              unreserve,
+  input  logic                              write_early,
   input  logic                              write_valid,
   input  logic                              write_own,
   input  logic [MACROS-1:0]                 own_macro,
@@ -217,13 +218,15 @@ module hsf_bank_wbuf
     end
   end
 
-  // entry storage
+  // Entry storage. The clock gates open on R4's early write flag, since the
+  // target is known late in the cycle, and the target selects each entry's
+  // new word at its registers.
   for (genvar e = 0; e < WB_DEPTH; e++) begin : g_entry
     logic gclk;
 
     hsf_clock_gate u_gate (
       .clk    (clk),
-      .enable (write_valid & target[e]),
+      .enable (write_early),
       .scan_en(scan_en),
       .gclk   (gclk)
     );
@@ -234,10 +237,12 @@ module hsf_bank_wbuf
     logic [1:0]           stored_uncorrectable;
 
     always_ff @(posedge gclk) begin
-      stored_set <= write_set;
-      stored_macro <= write_macro;
-      stored_word <= write_word;
-      stored_uncorrectable <= write_uncorrectable;
+      if (write_valid & target[e]) begin
+        stored_set <= write_set;
+        stored_macro <= write_macro;
+        stored_word <= write_word;
+        stored_uncorrectable <= write_uncorrectable;
+      end
     end
 
     assign entry_set[e] = stored_set;
@@ -258,6 +263,7 @@ module hsf_bank_wbuf
   // R4 must always find room, since R1 reserves for every changing request
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(write_valid && !(|(write_own ? same_own : same_scrub)) && (&valid)));
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) total <= (COUNT_W + 1)'(WB_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(write_valid && !write_early));
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(unreserve && reserved == '0 && !reserve));
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(drain && !pending_any));
 

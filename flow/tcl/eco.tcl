@@ -14,23 +14,44 @@ report_worst_slack -min -digits 1
 # Note each cell's master and place, to find the nets that the repair touches.
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {}] [$inst getLocation]]
 }
 
-# Repair slew, setup and hold on the extracted wires, and legalise the new cells.
+# Repair slew, setup and hold on the extracted wires, and legalise the new cells. Hold keeps a 5 ps margin for the
+# top's flat timing, half the global route's, since these wires are final.
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $::env(HSF_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin 5 -verbose
 repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
-detailed_placement
+
+# Legalise with the untouched cells locked, so that only new and resized cells move, and free them all if that fails.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[dict get $before $name] eq [list [regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {}] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set legal [expr {![catch {detailed_placement}]}]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {!$legal} {
+  puts "eco: legalising with the untouched cells locked failed, legalising all"
+  detailed_placement
+}
 check_placement
 
-# Remove the wires of every net on a new, resized or moved cell, so that they are routed again.
+# Remove the wires of every net on a new, resized or moved cell, so that they are routed again. A swap between
+# flavours of one cell keeps its pins, so its wires stay.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  set now [list [regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {}] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
   foreach pin [$inst getITerms] {
