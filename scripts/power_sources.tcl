@@ -11,7 +11,8 @@ if {$bumps eq "NULL"} {
 }
 set bumps [$bumps getValue]
 
-# Feed each bump's net where its M9 straps cross the pad, at three points along each strap.
+# Feed each bump's net where its M9 straps cross the pad, at five points along each strap.
+# Spread the points over the whole pad, since the pad's V9 array lands on every strap it covers.
 set half_pad 8.0
 set sources {}
 foreach bump $bumps {
@@ -28,7 +29,7 @@ foreach bump $bumps {
       set low [ord::dbu_to_microns [$box yMin]]
       set high [ord::dbu_to_microns [$box yMax]]
       if {abs($centre - $x) > $half_pad} continue
-      foreach offset {-6.0 0.0 6.0} {
+      foreach offset {-7.0 -3.5 0.0 3.5 7.0} {
         set point [expr {$y + $offset}]
         if {$point < $low || $point > $high} continue
         dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $centre $point]

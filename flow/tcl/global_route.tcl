@@ -5,13 +5,17 @@ set top $::env(HSF_ROUTING_TOP)
 set_routing_layers -signal M2-$top -clock M4-$top
 set_global_routing_layer_adjustment M2-$top $::env(HSF_LAYER_ADJUSTMENT)
 
-# Route, and stop on overflow.
-pin_access
+# Route, and stop on overflow. The top skips the router's early pin access, since its incremental update
+# during the top's setup repair lost track of a clamp cell and stopped the stage (DRT-9419).
+if {![info exists ::env(HSF_SKIP_PIN_ACCESS)]} {
+  pin_access
+}
 global_route -congestion_iterations 30 -congestion_report_file $::env(HSF_REPORTS)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# Repair slew and capacitance, then setup and hold, on the global routes.
-repair_design -slew_margin 10 -cap_margin 10
+# Repair slew and capacitance, at the top with a cap on unbuffered wire, then setup and hold, on the global routes.
+set wire_limit [expr {[info exists ::env(HSF_MAX_WIRE_UM)] ? [list -max_wire_length $::env(HSF_MAX_WIRE_UM)] : {}}]
+repair_design -slew_margin 10 -cap_margin 10 {*}$wire_limit
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(HSF_REPORTS)/congestion_repair.rpt

@@ -8,7 +8,9 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # Cap the fanout here, so that a wide net such as scan_en gets a tree rather than a chain of slew buffers.
 set_max_fanout 32 [current_design]
-repair_design -slew_margin 10 -cap_margin 10
+# The top's links run up to 450 um between banks, so there the unbuffered wire is capped as well.
+set wire_limit [expr {[info exists ::env(HSF_MAX_WIRE_UM)] ? [list -max_wire_length $::env(HSF_MAX_WIRE_UM)] : {}}]
+repair_design -slew_margin 10 -cap_margin 10 {*}$wire_limit
 
 detailed_placement
 estimate_parasitics -placement
