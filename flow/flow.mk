@@ -13,7 +13,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-.PHONY: FORCE bank-synth bank-place bank-route bank-gds bank-views top-synth top-place top-route top-gds early floorplan-check floorplan-check-top
+.PHONY: FORCE bank-synth bank-place bank-eco top-eco bank-route bank-gds bank-views top-synth top-place top-route top-gds early floorplan-check floorplan-check-top
 FORCE:
 
 # Drop the parameters that slang copies onto a black box's instances, since OpenROAD's reader takes none.
@@ -102,12 +102,15 @@ $(eval $(call openroad_stage,$(BANK),10_cts,cts.tcl,$(BANK)/8_resize.odb))
 $(eval $(call openroad_stage,$(BANK),11_grt,global_route.tcl,$(BANK)/10_cts.odb))
 $(eval $(call openroad_stage,$(BANK),12_route,detail_route.tcl,$(BANK)/11_grt.odb))
 $(eval $(call openroad_stage,$(BANK),13_eco,eco.tcl,$(BANK)/12_route.odb))
-$(eval $(call openroad_stage,$(BANK),14_fill,fill.tcl,$(BANK)/13_eco.odb))
+$(eval $(call openroad_stage,$(BANK),14_fill,fill.tcl,$(BANK)/12_route.odb))
 $(foreach corner,SS FF,$(eval $(call openroad_stage,$(BANK),route_report_$(corner),report.tcl,$(BANK)/14_fill.odb,$(BANK)/reports/routed_$(corner).rpt)))
 $(foreach corner,SS FF,$(eval $(BANK)/route_report_$(corner).stamp $(BANK)/reports/routed_$(corner).rpt: private export HSF_CORNER = $(corner)))
 $(foreach corner,SS FF,$(eval $(BANK)/route_report_$(corner).stamp $(BANK)/reports/routed_$(corner).rpt: private export HSF_CLOCKS_BUILT = 1))
 $(foreach corner,SS FF,$(eval $(BANK)/route_report_$(corner).stamp $(BANK)/reports/routed_$(corner).rpt: private export HSF_SDC = flow/sdc/hsf_bank_func.sdc flow/sdc/hsf_bank.sdc flow/sdc/hsf_bank_scan.sdc))
 $(eval $(call klayout_gds,$(BANK),hsf_bank,$(PLATFORM_DIR)/lef/fakeram_256x128.lef,$(STDCELL_GDS)))
+
+# The routed ECO stage stands outside the chain (bank-eco, top-eco), since its detailed route does not converge.
+bank-eco: $(BANK)/13_eco.odb
 
 bank-route: $(BANK)/14_fill.odb $(BANK)/reports/routed_SS.rpt $(BANK)/reports/routed_FF.rpt
 bank-gds: $(BANK)/hsf_bank.gds
@@ -170,7 +173,7 @@ $(eval $(call openroad_stage,$(TOP),10_cts,cts.tcl,$(TOP)/8_resize.odb))
 $(eval $(call openroad_stage,$(TOP),11_grt,global_route.tcl,$(TOP)/10_cts.odb))
 $(eval $(call openroad_stage,$(TOP),12_route,detail_route.tcl,$(TOP)/11_grt.odb))
 $(eval $(call openroad_stage,$(TOP),13_eco,eco.tcl,$(TOP)/12_route.odb))
-$(eval $(call openroad_stage,$(TOP),14_fill,fill.tcl,$(TOP)/13_eco.odb))
+$(eval $(call openroad_stage,$(TOP),14_fill,fill.tcl,$(TOP)/12_route.odb))
 $(foreach corner,SS FF,$(eval $(call openroad_stage,$(TOP),route_report_$(corner),report.tcl,$(TOP)/14_fill.odb,$(TOP)/reports/routed_$(corner).rpt)))
 $(foreach corner,SS FF,$(eval $(TOP)/route_report_$(corner).stamp $(TOP)/reports/routed_$(corner).rpt: private export HSF_CORNER = $(corner)))
 $(foreach corner,SS FF,$(eval $(TOP)/route_report_$(corner).stamp $(TOP)/reports/routed_$(corner).rpt: private export HSF_CLOCKS_BUILT = 1))
@@ -184,6 +187,8 @@ $(TOP)/power_sources.toml: $(TOP)/6_pdn.odb scripts/power_sources.tcl
 
 top-synth: $(TOP)/1_synth.v
 top-place: $(TOP)/reports/placed.rpt
+top-eco: $(TOP)/13_eco.odb
+
 top-route: $(TOP)/14_fill.odb $(TOP)/reports/routed_SS.rpt $(TOP)/reports/routed_FF.rpt
 top-gds: $(TOP)/hsf_top.gds $(TOP)/power_sources.toml
 
