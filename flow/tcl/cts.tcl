@@ -21,8 +21,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# Move each clock buffer that drives registers alone to the middle of its registers, since the tree builder leaves
-# some at a branch point up to 35 um from their sinks, where the leaf wire's slew passes 60 ps at the typical corner.
+# Move each clock buffer that drives registers alone, beside the tree builder's dummy loads, to the middle of its
+# registers, since the tree builder leaves some at a branch point up to 40 um from their sinks, where the leaf wire's
+# slew passes 60 ps at the typical corner.
 set moved_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -32,7 +33,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set xs {}
   set ys {}
   foreach pin [$net getITerms] {
-    if {$pin eq $output} continue
+    if {$pin eq $output || [string match clkload* [[$pin getInst] getName]]} continue
     if {[[$pin getMTerm] getName] ne "CLK"} {
       set xs {}
       break
