@@ -15,3 +15,5 @@ bank-route-1,hsf_bank,detailed route,-20.2,-70.3,-58.2,0,0,5262,34738,bank_signo
 bank-signoff-1,hsf_bank,sign-off,-154.9,-55480,-21.3,0,0,5262,34738,bank_signoff_1.rst
 top-route-1,hsf_top,detailed route,-31.9,-507.1,-69.1,0,0,3442,26575,top_route_1.rst
 top-signoff-1,hsf_top,sign-off,-145.7,-46180,-122.2,0,11,3442,26575,top_route_1.rst
+bank-route-2,hsf_bank,detailed route,-112.7,-22825.2,-116.2,0,0,5982,41415,bank_route_2.rst
+bank-signoff-2,hsf_bank,sign-off,-112.8,-21280,-116.2,0,0,5982,41415,bank_route_2.rst

@@ -1,9 +1,21 @@
 name,figure,value
-hsf_bank,cell_area_um2,5261.6
-hsf_bank,core_area_um2,19630.5
-hsf_bank,die_area_um2,20258
-hsf_bank,hold_slack_ns,-0.021324
+hsf_bank,bench_dual_lookup_latency_cycles,10
+hsf_bank,bench_lookup_latency_cycles,6
+hsf_bank,bench_lookups_per_cycle,1
+hsf_bank,bench_rebuild_idle_cycles,2231
+hsf_bank,bench_rebuild_loaded_cycles,2739
+hsf_bank,bench_updates_per_cycle,0.5
+hsf_bank,bench_workload_peak_end_ns,8606
+hsf_bank,bench_workload_peak_start_ns,7629
+hsf_bank,cell_area_um2,5981.75
+hsf_bank,core_area_um2,20701.3
+hsf_bank,die_area_um2,21349.8
+hsf_bank,excepted_endpoints,0
+hsf_bank,exceptions,2
+hsf_bank,hold_slack_ns,-0.116194
 hsf_bank,period_ns,0.888
-hsf_bank,power_mw,48.2831
-hsf_bank,setup_slack_ns,-0.154853
-hsf_bank,wire_length_um,335125
+hsf_bank,power_mw,49.5119
+hsf_bank,setup_slack_ns,-0.112747
+hsf_bank,synth_cells,33171
+hsf_bank,timed_endpoints,24730
+hsf_bank,wire_length_um,406442
