@@ -379,13 +379,15 @@ Each bank has a sequencer in the top. Its state is readable in ``SEQ_STATE``.
      - bank reset asserted (16 cycles)
    * - 5
      - OFF_REQ
-     - ``pwr_req[g]`` high, waiting for ``pwr_ack[g]`` high
+     - ``pwr_req[g]`` high, waiting for ``pwr_ack[g]`` high (registered, so
+       one cycle after it rises)
    * - 6
      - OFF
      - rail off, clamps on, reset held
    * - 7
      - ON_REQ
-     - ``pwr_req[g]`` low, waiting for ``pwr_ack[g]`` low
+     - ``pwr_req[g]`` low, waiting for ``pwr_ack[g]`` low (registered, so
+       one cycle after it falls)
    * - 8
      - PRESET
      - rail on, bank reset held (16 cycles)
@@ -657,7 +659,9 @@ the slice port above, ``xb_`` the crossbar, ``ctl_`` the map and status,
      - the map: a bank is gated, which one, epoch open, rejoin direction
    * - ``ctl_map_seen``
      - out
-     - the map that the bank holds, in the same order
+     - the map that the bank holds, in the same order; the top registers
+       it before comparing it with the map, so it learns that a bank holds
+       a new map one cycle after the bank shows it
    * - ``ctl_ready``
      - out
      - out of reset and clear done

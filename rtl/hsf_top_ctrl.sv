@@ -155,6 +155,8 @@ module hsf_top_ctrl
   logic        ready_q;
 
   logic [4:0]  map_word;
+  logic [4*5-1:0] map_seen_q;
+  logic [3:0]  map_iso_q;
   logic [3:0]  map_held_bank;
   logic        map_held;
   logic        map_fixup;
@@ -212,11 +214,24 @@ module hsf_top_ctrl
     end
   end
 
-  // compare each bank's map with the current one; an isolated bank cannot answer
+  // Compare each bank's map, registered here, with the current one; an isolated bank cannot answer. The register
+  // gives the wire from the farthest bank a cycle of its own. A bank's map only moves to the current one, so the
+  // registered copy can only confirm a new map a cycle later, never earlier. A copy taken while the bank's clamps
+  // were on holds the clamp's zeros, so it counts only once the clamps were open in the cycle it was taken.
   assign map_word = {map_off, map_bank, map_epoch, map_rejoin};
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_seen_q <= '0;
+      map_iso_q <= 4'hf;
+    end else begin
+      map_seen_q <= bank_map_seen;
+      map_iso_q <= seq_iso;
+    end
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_held
-    assign map_held_bank[b] = seq_iso[b] | (bank_map_seen[b*5 +: 5] == map_word);
+    assign map_held_bank[b] = seq_iso[b] | (~map_iso_q[b] & (map_seen_q[b*5 +: 5] == map_word));
   end
 
   assign map_held = &map_held_bank;

@@ -45,6 +45,7 @@ module hsf_top_seq (
   logic       powering_q;
   logic       powering_next;
   logic       iso_next;
+  logic       ack_q;
 
   // A core reset returns to the rail's own state: a rail that is off stays
   // off with its clamps on until POWER_ON, and a rail that is on is reset and
@@ -56,6 +57,12 @@ module hsf_top_seq (
     end else begin
       state_after_reset = S_PRESET;
     end
+  end
+
+  // The regulator's acknowledge is registered before the state machine uses it, so that the port's budget leaves its
+  // logic a whole cycle. The handshake waits on levels, so the register only adds a cycle to each of its two waits.
+  always_ff @(posedge clk) begin
+    ack_q <= pwr_ack;
   end
 
   // next state
@@ -87,7 +94,7 @@ module hsf_top_seq (
         end
       end
       S_OFF_REQ: begin
-        if (pwr_ack) begin
+        if (ack_q) begin
           state_next = S_OFF;
         end
       end
@@ -98,7 +105,7 @@ module hsf_top_seq (
         end
       end
       S_ON_REQ: begin
-        if (!pwr_ack) begin
+        if (!ack_q) begin
           state_next = S_PRESET;
         end
       end

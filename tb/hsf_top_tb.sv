@@ -17,6 +17,7 @@ module hsf_top_tb;
   localparam int ISOLATE_CYCLES = 1;
   localparam int BANK_RESET_CYCLES = 16;
   localparam int READY_AFTER_RELEASE = 258;
+  localparam int ACK_REGISTER_CYCLES = 1;
   localparam int MARCH_OPERATIONS = 10 * 256;
   localparam longint FAR = 64'h7FFF_FFFF_FFFF_FFFF;
 
@@ -723,8 +724,11 @@ module hsf_top_tb;
         if (req_ready[b] && !last_req_ready[b] && waking[b]) begin
           waking[b] = 0;
           // The release is counted either from the sequencer's INIT edge or from the first edge the bank sees it, so one cycle is allowed.
-          if (cycle - ack_fall_cycle[b] < BANK_RESET_CYCLES + READY_AFTER_RELEASE || cycle - ack_fall_cycle[b] > BANK_RESET_CYCLES + READY_AFTER_RELEASE + 1) begin
-            fail($sformatf("slice %0d ready %0d cycles after pwr_ack[%0d] fell (PRESET and the clear take %0d)", b, cycle - ack_fall_cycle[b], b, BANK_RESET_CYCLES + READY_AFTER_RELEASE));
+          // The sequencer registers pwr_ack, which adds one cycle before PRESET.
+          if (cycle - ack_fall_cycle[b] < ACK_REGISTER_CYCLES + BANK_RESET_CYCLES + READY_AFTER_RELEASE ||
+              cycle - ack_fall_cycle[b] > ACK_REGISTER_CYCLES + BANK_RESET_CYCLES + READY_AFTER_RELEASE + 1) begin
+            fail($sformatf("slice %0d ready %0d cycles after pwr_ack[%0d] fell (its register, PRESET and the clear take %0d)", b,
+                           cycle - ack_fall_cycle[b], b, ACK_REGISTER_CYCLES + BANK_RESET_CYCLES + READY_AFTER_RELEASE));
           end
         end
       end
