@@ -9,7 +9,6 @@ set_case_analysis 0 [get_ports scan_en]
 # check without that condition. The bank's own functional mode times it with the same case analysis.
 set_false_path -to [get_pins u_bank*/scan_in*]
 
-# Leave scan_out untimed from the isolation registers. The clamps pass each bank's chain outputs to scan_out, which
-# is valid only in test mode (Hornbeam-SF interface, Top-level ports), where test_mode holds every clamp open, so in
-# the functional modes nothing samples it and the isolation enable's path into it through the clamps has no capture.
-set_false_path -from [get_cells g_seq*.u_seq.iso*] -to [get_ports scan_out*]
+# Leave scan_out untimed. It is valid only in test mode (Hornbeam-SF interface, Top-level ports), so in the functional
+# modes nothing samples it; the shift mode times it against scan_clk.
+set_false_path -to [get_ports scan_out*]

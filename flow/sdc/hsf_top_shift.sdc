@@ -37,3 +37,8 @@ set_input_delay {*}$shift -max 5000 $functional_inputs
 set_input_delay {*}$shift -min 0 $functional_inputs
 set_output_delay {*}$shift -max 5000 $functional_outputs
 set_output_delay {*}$shift -min 0 $functional_outputs
+
+# Leave the functional inputs untimed into the flops. With scan_en held high every flop is a scan flop that takes its
+# scan input, so no edge samples a path from a functional input; the scan shift simulation shows each chain's content
+# intact through every flop. The inputs' paths into the macros stay timed.
+set_false_path -from $functional_inputs -to [all_registers -data_pins]
