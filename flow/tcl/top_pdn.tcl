@@ -67,6 +67,87 @@ add_pdn_connect -grid insert_queue -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
+# Give each band over a bank M7 straps of the top's nets in line with the bank's straps, where pdngen left none.
+# pdngen keeps an M7 strap only between two M6 straps of its net, and the north band holds one M6 strap of each, so
+# its cells over the banks were fed only along M5 and M6 from the channels (18 to 20 mV of static drop in top-signoff-3).
+# A ground piece is joined to the bank's ground strap below; a rail piece stops a halo clear of the bank's rail strap.
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
+set halo_dbu [ord::microns_to_dbu 1.08]
+set core_box [$block getCoreArea]
+set band_vias {}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {[[$via getBottomLayer] getName] ne "M6"} continue
+      set via_box [$via getBBox]
+      if {[$via_box xMax] - [$via_box xMin] == [ord::microns_to_dbu 0.544] && [$via_box yMax] - [$via_box yMin] == [ord::microns_to_dbu 0.288]} {
+        dict set band_vias $net_name $via
+      }
+    }
+  }
+}
+if {[dict size $band_vias] != 2} {
+  error "grid: pdngen left no 0.544 x 0.288 um M6 to M7 via on both VDD and VSS"
+}
+set band_straps 0
+foreach name $banks number {0 1 2 3} {
+  set bank_box [[$block findInst $name] getBBox]
+  set bands [list [list [$core_box yMin] [expr {[$bank_box yMin] - $halo_dbu}]] [list [expr {[$bank_box yMax] + $halo_dbu}] [$core_box yMax]]]
+  foreach {bank_net top_net} [list VDD_B$number VDD VSS VSS] {
+    # the bank's straps of this net, and the top net's M7 and M6 shapes
+    set columns {}
+    foreach wire [[$block findNet $bank_net] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m7} continue
+        if {[$box xMin] >= [$bank_box xMin] && [$box xMax] <= [$bank_box xMax] && [$box yMin] >= [$bank_box yMin] && [$box yMax] <= [$bank_box yMax]} {
+          lappend columns [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+    set existing {}
+    set rails {}
+    foreach wire [[$block findNet $top_net] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} continue
+        if {[$box getTechLayer] eq $m7} {
+          lappend existing [list [$box xMin] [$box yMin] [$box yMax]]
+        } elseif {[$box getTechLayer] eq $m6 && [$box getWireShapeType] eq "STRIPE"} {
+          lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set wire [odb::dbSWire_create [$block findNet $top_net] ROUTED]
+    foreach column [lsort -unique $columns] {
+      lassign $column x0 x1
+      foreach band $bands {
+        lassign $band low high
+        set present 0
+        foreach shape $existing {
+          lassign $shape sx sy0 sy1
+          if {$sx == $x0 && $sy1 > $low && $sy0 < $high} { set present 1 }
+        }
+        if {$present} continue
+        odb::dbSBox_create $wire $m7 $x0 $low $x1 $high STRIPE
+        incr band_straps
+        set x [expr {($x0 + $x1) / 2}]
+        foreach rail $rails {
+          lassign $rail rx0 ry0 rx1 ry1
+          if {$rx0 <= $x0 && $rx1 >= $x1 && $ry0 >= $low && $ry1 <= $high} {
+            odb::dbSBox_create $wire [dict get $band_vias $top_net] $x [expr {($ry0 + $ry1) / 2}] STRIPE
+          }
+        }
+      }
+    }
+  }
+}
+puts "grid: $band_straps M7 straps added in the bands over the banks"
+if {$band_straps == 0} {
+  error "grid: no band over a bank lacked M7 straps"
+}
+
 # Join each bank's ground straps end to end to the top's ground straps in the bands, which pdngen leaves apart.
 set ground [$block findNet VSS]
 set m7 [$tech findLayer M7]
