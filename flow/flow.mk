@@ -147,9 +147,6 @@ $(TOP)/%: export HSF_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFOR
 $(TOP)/%: export HSF_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(BANK_VIEWS)/hsf_bank_SS.lib
 $(TOP)/%: export HSF_SDC = flow/sdc/hsf_top.sdc flow/sdc/hsf_top_flow.sdc flow/sdc/hsf_top_scan.sdc
 $(TOP)/%: export HSF_DENSITY = 0.60
-$(TOP)/%: export HSF_MAX_WIRE_UM = 100
-$(TOP)/%: export HSF_SKIP_PIN_ACCESS = 1
-$(TOP)/%: export HSF_GATES_AT_PINS = hsf_bank
 $(TOP)/%: export HSF_SYNC_FIRST = *.meta*
 $(TOP)/%: export HSF_ASYNC_INPUTS = rst_n reg_rst_n scan_clk
 $(TOP)/9_report.stamp $(TOP)/reports/placed.rpt: private export HSF_SDC = flow/sdc/hsf_top_func.sdc flow/sdc/hsf_top.sdc flow/sdc/hsf_top_scan.sdc
@@ -171,6 +168,14 @@ $(TOP)/%: export HSF_ROUTING_TOP = M7
 $(TOP)/%: export HSF_HOLD_MARGIN = 10
 $(TOP)/%: export HSF_LAYER_ADJUSTMENT = 0.25
 TOP_LATE := 10_cts 11_grt 12_route 12_extract 13_eco 14_fill
+
+# The top's own settings go on its stage targets alone, since make passes a pattern's settings on to the bank
+# targets that it builds for the top, and every bank stage would then run again with them.
+TOP_TARGETS := $(foreach stage,2_floorplan 3_scan 4_pins 5_taps 6_pdn 7_place 8_resize 9_report $(TOP_LATE) route_report_SS route_report_FF,$(TOP)/$(stage).stamp $(TOP)/$(stage).odb) \
+  $(TOP)/reports/placed.rpt $(TOP)/reports/routed_SS.rpt $(TOP)/reports/routed_FF.rpt $(TOP)/12_route.spef
+$(foreach target,$(TOP_TARGETS),$(eval $(target): private export HSF_MAX_WIRE_UM = 100))
+$(foreach target,$(TOP_TARGETS),$(eval $(target): private export HSF_SKIP_PIN_ACCESS = 1))
+$(foreach target,$(TOP_TARGETS),$(eval $(target): private export HSF_GATES_AT_PINS = hsf_bank))
 $(foreach stage,$(TOP_LATE),$(eval $(TOP)/$(stage).stamp $(TOP)/$(stage).odb: private export HSF_CORNERS = SS FF))
 $(foreach stage,$(TOP_LATE),$(eval $(TOP)/$(stage).stamp: $(BANK_VIEWS)/hsf_bank_FF.lib))
 $(TOP)/10_cts.stamp $(TOP)/10_cts.odb: private export HSF_CLOCK_BALANCE = 1

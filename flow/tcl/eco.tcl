@@ -22,11 +22,14 @@ foreach inst [$block getInsts] {
 
 # Repair slew, setup and hold on the extracted wires, and legalise the new cells. Hold keeps a 5 ps margin for the
 # top's flat timing, half the global route's, since these wires are final.
+# Repair setup by sizing and threshold swaps alone. Buffering on the routed database rebuilt a net's tree from
+# global routes that reached one of its 22 pins and stopped the stage (RSZ-0074 on the bank of bank-route-4).
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 5 -skip_pin_swap -verbose
+set sizing_only {-skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal}
+repair_timing -setup -setup_margin 5 {*}$sizing_only -verbose
 repair_timing -hold -hold_margin 5 -verbose
-repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
+repair_timing -setup -setup_margin 0 {*}$sizing_only -verbose
 
 # Legalise with the untouched cells locked, so that only new and resized cells move, and free them all if that fails.
 set locked {}
