@@ -54,3 +54,63 @@ Global route
 The worst setup path is no longer R4 into the write buffer but the response
 queue's count (-14 ps after repair). Hold repair needed more than twice the
 buffers of ``bank-route-2`` and left -6 ps.
+
+Detailed route
+--------------
+
+The router cleared its last 13 markers in the eighth pass, after 1 h 31 min
+on 14 threads, and the antenna check found nothing:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 8th stubborn tiles iteration.
+       Completing 100% with 0 violations.
+   route: 0 markers left
+   [INFO ANT-0002] Found 0 net violations.
+
+Sign-off (bank-signoff-4)
+-------------------------
+
+``signoff run signoff/hsf_bank.toml`` on this bank passed 23 groups. Routing,
+DRC, LVS, IR drop and the electrical limits now pass; IR and electrical were
+marked failed only because their pending rows had nothing left to hold, and
+the rows are removed. The figures below are from its reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank-signoff-2
+     - bank-signoff-4
+   * - setup WNS at SS, func
+     - -112.8 ps (674 endpoints)
+     - -52.4 ps (76 endpoints, -0.75 ns)
+   * - hold WNS, func SS / FF
+     - -116.2 / -109 ps
+     - -10.1 / -9.4 ps
+   * - clock pins over 60 ps at TT
+     - 75 (worst 357 ps)
+     - 1 (62.2 ps)
+   * - pins over the 320 ps slew limit
+     - 26
+     - 0
+   * - static IR, VDD / VSS
+     - VSS 0.680%
+     - 0.496% / 0.572% (limit 0.6%)
+   * - wire, vias
+     - not recorded
+     - 367,298 um, 500,267
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.052441 ns (at least 0), u_read.r3_request[46]$_DFF_P_/QN to u_match.r4_vt_presence[10]$_DFF_P_/D; 76 of 12129 endpoints miss, by 0.7453 ns in all
+   fail output_setup/func/SS: -0.019157 ns (at least 0), u_update.sro_valid[3]$_SDFF_PN0_/QN to xb_sro_valid[3]; 4 of 236 endpoints miss
+   fail hold/func/FF: -0.009434 ns (at least 0), xb_cmd_addr[34] to command_in_addr[34]$_DFF_P_/D; 112 of 12129 endpoints miss
+   pass drop/VSS: 0.57157 % (at most 0.6), 4 mV at clkbuf_leaf_12_clk (117.018, 43.74)
+
+What is left is R3's request into the victim-table compare (39 endpoints),
+the write-buffer entries into R4 and the secondary-result inputs (-16 to
+-20 ps), one output against its budget, and hold of up to 10 ps on input
+ports, which the flow repaired to 10 ps on its own estimates. These are the
+last violations for a routed ECO, which is not in the chain yet. This bank
+is the bank of record, and its views are the ones the top reads.

@@ -22,4 +22,5 @@ top-signoff-2,hsf_top,sign-off,-221.1,-9373,-446.8,0,42,3893,28704,top_route_2.r
 bank-grt-3,hsf_bank,global route,-167.6,-46801.3,-40.7,0,not run,5940,41201,bank_grt_3.rst
 top-route-3,hsf_top,detailed route,-217.1,-18194.8,-27.2,0,0,3782,27338,top_route_3.rst
 top-signoff-3,hsf_top,sign-off,-137.8,-17130,-127.0,0,0,3782,27338,top_route_3.rst
-bank-route-4,hsf_bank,global route,-19.4,-169.1,-5.8,0,not run,5871,40938,bank_route_4.rst
+bank-route-4,hsf_bank,detailed route,-52.4,-1433.6,-22.6,0,0,5871,40938,bank_route_4.rst
+bank-signoff-4,hsf_bank,sign-off,-52.4,-745.3,-10.1,0,0,5871,40938,bank_route_4.rst
