@@ -24,3 +24,5 @@ top-route-3,hsf_top,detailed route,-217.1,-18194.8,-27.2,0,0,3782,27338,top_rout
 top-signoff-3,hsf_top,sign-off,-137.8,-17130,-127.0,0,0,3782,27338,top_route_3.rst
 bank-route-4,hsf_bank,detailed route,-52.4,-1433.6,-22.6,0,0,5871,40938,bank_route_4.rst
 bank-signoff-4,hsf_bank,sign-off,-52.4,-745.3,-10.1,0,0,5871,40938,bank_route_4.rst
+top-route-4,hsf_top,detailed route,-131.7,-30672.7,-22.3,0,0,3827,27492,top_route_4.rst
+top-signoff-4,hsf_top,sign-off,-131.7,-30220,-24.5,0,0,3827,27492,top_route_4.rst
