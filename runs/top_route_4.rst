@@ -150,5 +150,66 @@ changes when a phase may end, so it is left for a change with its own proof.
    fail slew/func/TT: 103.67 ps (at most 60), u_xbar.g_source[0].u_buffer.entry[0][41]$_DFFE_PP_/CLK; 26 of 3093 pins over
    pass drop: 1.7347 % (at most 1.8), 12.1 mV at clkbuf_1_0_1_clk (390.906, 86.4)
 
-Not run on this result: ``make signoff`` as a whole, and the routed ECO
-stage.
+Skew between the levels
+-----------------------
+
+``measure-skew`` on ``top-signoff-4`` fails. The outer banks' registers are
+clocked late against the top's, which the setup misses from banks 0 and 3
+into the top section reflect:
+
+.. code-block:: text
+
+   skew: top at SS, 2960 registers, clk to register 817.0 ps mean, 802.6 to 844.7 ps
+   skew: bank's own insertion 377.9 ps mean, 317.9 to 409.9 ps
+   skew: over u_bank0 pin 536.1 ps, bank registers 914.0 ps mean (854.0 to 946.0), skew to the top +97.0 ps
+   skew: ok   u_bank1 pin 463.7 ps, bank registers 841.6 ps mean (781.6 to 873.6), skew to the top +24.7 ps
+   skew: over u_bank3 pin 529.7 ps, bank registers 907.6 ps mean (847.6 to 939.6), skew to the top +90.6 ps
+   skew: over bank to bank 72.4 ps
+
+Two causes add up. The balancing step took the bank's insertion as 310 ps,
+the middle of its view's shortest and longest clock paths, where the bank's
+own registers average 378 ps. And the routed tree brings the outer banks'
+pins about 70 ps after the inner ones', which the tree stage's estimate
+(524 to 543 ps at the four pins) did not show. The next top run should
+balance to the bank's mean register insertion and check the pins on the
+routed tree.
+
+Wire-limit probe
+----------------
+
+The long nets from the banks into the top section run on M2 to M4 through
+the bands, about 100 ps for each 100 um segment between repeaters. A second
+run (``top-route-5``, 4 threads, in a folder of its own) repeated this one
+with the placement's wire limit at 60 um in place of 100 um, given on make's
+command line (``HSF_MAX_WIRE_UM=60``). The flow's routed reports compare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's routed report, func)
+     - top-route-4 (100 um)
+     - top-route-5 (60 um)
+   * - global route, final setup WNS / TNS
+     - -101.5 ps / -19.3 ns
+     - -91.3 ps / -10.3 ns
+   * - routed SS setup WNS / TNS
+     - -131.7 ps / -30.7 ns
+     - -105.1 ps / -15.6 ns
+   * - routed SS / FF hold WNS
+     - -22.3 / -28.5 ps
+     - -20.9 / -19.1 ps
+   * - cells, cell area
+     - 27,492, 3,827 um2
+     - 29,732, 3,920 um2
+   * - detailed route
+     - 0 markers, 42 min on 6 threads
+     - 0 markers, 54 min on 4 threads
+
+The router's own warning (RSZ-0065) puts the best buffered length at 134 um
+on its estimate of M2 and M3, but on the routed wires the shorter limit
+halves the TNS. Its worst paths start at bank 3. ``top-route-5`` was not
+judged by ``signoff``, and the committed flow keeps 100 um, so that
+``top-route-4`` rebuilds from it.
+
+Not run on this result: ``make signoff`` as a whole, flat timing, and the
+routed ECO stage.
