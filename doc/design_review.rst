@@ -151,7 +151,10 @@ Findings
        map; the first run fails on every rail at the top (6.3 to 8.8% on the
        banks' rails, 8.8% on ``VSS`` and 17.9% on ``VDD``, against 1.8%),
        and the bank's own drop is 0.38% against 0.6% (``top-signoff-1``,
-       ``bank-signoff-1``)
+       ``bank-signoff-1``); every rail now passes, the top's at 1.18%
+       (``VDD``), 1.73% (``VSS``) and 1.25 to 1.44% (``VDD_B0`` to
+       ``VDD_B3``), the bank's at 0.50% and 0.57% (``top-signoff-4``,
+       ``bank-signoff-4``)
 
 Lesser points were taken into the plan as well:
 
