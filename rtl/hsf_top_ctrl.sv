@@ -177,8 +177,25 @@ module hsf_top_ctrl
 
   logic        phase_clear;
   logic [1:0]  settle_q;
+  logic        settled;
   logic        phase_done;
   logic        walk_clear;
+  logic        clear_rb_walk;
+  logic        clear_rj_walk;
+  logic        clear_rb_drain;
+  logic        clear_rj_drain;
+  logic        clear_rj_sweep;
+  logic        clear_bist_idle;
+  logic        clear_bist_clear;
+
+  logic        go_rb_map;
+  logic        go_rb_walk;
+  logic        go_rb_drain;
+  logic        go_rj_map;
+  logic        go_rj_walk;
+  logic        go_rj_drain;
+  logic        go_bist_hold;
+  logic        go_bist_run;
 
   logic        rebuild_close;
   logic        rejoin_close;
@@ -311,15 +328,23 @@ module hsf_top_ctrl
   // phase conditions, each held for several edges before the phase ends
   assign walk_clear = export_done & iq_empty & cmd_idle;
 
+  assign clear_rb_walk = walk_clear & bi_idle[map_bank];
+  assign clear_rj_walk = walk_clear & ~|(gated_victims & ~(4'b0001 << map_bank));
+  assign clear_rb_drain = map_held & sec_idle & bank_idle[map_bank];
+  assign clear_rj_drain = map_held & sec_idle;
+  assign clear_rj_sweep = sweep_done & cmd_idle;
+  assign clear_bist_idle = (&bank_idle) & (&bi_idle) & sec_idle & cmd_idle;
+  assign clear_bist_clear = &bank_ready;
+
   always_comb begin
     case (op_q)
-      OP_RB_WALK: phase_clear = walk_clear & bi_idle[map_bank];
-      OP_RJ_WALK: phase_clear = walk_clear & ~|(gated_victims & ~(4'b0001 << map_bank));
-      OP_RB_DRAIN: phase_clear = map_held & sec_idle & bank_idle[map_bank];
-      OP_RJ_DRAIN: phase_clear = map_held & sec_idle;
-      OP_RJ_SWEEP: phase_clear = sweep_done & cmd_idle;
-      OP_BIST_IDLE: phase_clear = (&bank_idle) & (&bi_idle) & sec_idle & cmd_idle;
-      OP_BIST_CLEAR: phase_clear = &bank_ready;
+      OP_RB_WALK: phase_clear = clear_rb_walk;
+      OP_RJ_WALK: phase_clear = clear_rj_walk;
+      OP_RB_DRAIN: phase_clear = clear_rb_drain;
+      OP_RJ_DRAIN: phase_clear = clear_rj_drain;
+      OP_RJ_SWEEP: phase_clear = clear_rj_sweep;
+      OP_BIST_IDLE: phase_clear = clear_bist_idle;
+      OP_BIST_CLEAR: phase_clear = clear_bist_clear;
       default: phase_clear = 1'b1;
     endcase
   end
@@ -334,7 +359,21 @@ module hsf_top_ctrl
     end
   end
 
-  assign phase_done = phase_clear & (settle_q == SETTLE_LAST);
+  assign settled = settle_q == SETTLE_LAST;
+  assign phase_done = phase_clear & settled;
+
+  // Each transition, written from its own state's condition, so that an input
+  // that only one phase waits for (the BI queue's idle term) reaches only the
+  // registers that change on leaving that phase. Each equals the pair
+  // (op_q == FROM) & (op_next == TO) of the sequence below.
+  assign go_rb_map = (op_q == OP_IDLE) & command_check & ~error_next & (code_q == CODE_REBUILD);
+  assign go_rj_map = (op_q == OP_IDLE) & command_check & ~error_next & (code_q == CODE_REJOIN);
+  assign go_bist_hold = (op_q == OP_IDLE) & command_check & ~error_next & (code_q == CODE_BIST_START);
+  assign go_rb_walk = (op_q == OP_RB_MAP) & map_held;
+  assign go_rb_drain = (op_q == OP_RB_WALK) & clear_rb_walk & settled;
+  assign go_rj_walk = (op_q == OP_RJ_HELD) & command_check & ~error_next & (code_q == CODE_REJOIN_WALK);
+  assign go_rj_drain = (op_q == OP_RJ_WALK) & clear_rj_walk & settled;
+  assign go_bist_run = (op_q == OP_BIST_IDLE) & clear_bist_idle & settled;
 
   // operation sequence
   always_comb begin
@@ -421,10 +460,10 @@ module hsf_top_ctrl
     endcase
   end
 
-  assign rebuild_close = (op_q == OP_RB_DRAIN) & (op_next == OP_IDLE);
-  assign rejoin_close = (op_q == OP_RJ_DRAIN) & (op_next == OP_RJ_SWEEP);
-  assign rejoin_finish = (op_q == OP_RJ_SWEEP) & (op_next == OP_IDLE);
-  assign bist_finish = (op_q == OP_BIST_CLEAR) & (op_next == OP_IDLE);
+  assign rebuild_close = (op_q == OP_RB_DRAIN) & clear_rb_drain & settled;
+  assign rejoin_close = (op_q == OP_RJ_DRAIN) & clear_rj_drain & settled;
+  assign rejoin_finish = (op_q == OP_RJ_SWEEP) & clear_rj_sweep & settled;
+  assign bist_finish = (op_q == OP_BIST_CLEAR) & clear_bist_clear & settled;
 
   // After a core reset the map is all-on, so a bank that came back in OFF is
   // entered as the gated bank. A later REJOIN then finds it.
@@ -438,17 +477,16 @@ module hsf_top_ctrl
     map_bank_next = map_bank;
     map_epoch_next = map_epoch;
     map_rejoin_next = map_rejoin;
-    if ((op_q == OP_IDLE) & (op_next == OP_RB_MAP)) begin
+    if (go_rb_map) begin
       map_off_next = 1'b1;
       map_bank_next = bank_q;
       map_epoch_next = 1'b1;
       map_rejoin_next = 1'b0;
-    end else if ((op_q == OP_IDLE) & (op_next == OP_RJ_MAP)) begin
+    end else if (go_rj_map) begin
       map_off_next = 1'b0;
       map_epoch_next = 1'b1;
       map_rejoin_next = 1'b1;
-    end else if (((op_q == OP_RB_WALK) & (op_next == OP_RB_DRAIN)) |
-                 ((op_q == OP_RJ_WALK) & (op_next == OP_RJ_DRAIN))) begin
+    end else if (go_rb_drain | go_rj_drain) begin
       map_epoch_next = 1'b0;
       map_rejoin_next = 1'b0;
     end else if (map_fixup) begin
@@ -489,22 +527,22 @@ module hsf_top_ctrl
       seq_power_on <= 4'd0;
     end else begin
       op_q <= op_next;
-      walk_start <= ((op_q == OP_RB_MAP) & (op_next == OP_RB_WALK)) |
-                    ((op_q == OP_RJ_HELD) & (op_next == OP_RJ_WALK));
-      if ((op_q == OP_RB_MAP) & (op_next == OP_RB_WALK)) begin
+      walk_start <= go_rb_walk | go_rj_walk;
+      if (go_rb_walk) begin
         walk_rejoin <= 1'b0;
-      end else if ((op_q == OP_RJ_HELD) & (op_next == OP_RJ_WALK)) begin
+      end else if (go_rj_walk) begin
         walk_rejoin <= 1'b1;
       end
       sweep_start <= rejoin_close;
-      bist_start <= (op_q == OP_BIST_IDLE) & (op_next == OP_BIST_RUN);
-      if ((op_q == OP_IDLE) & (op_next == OP_BIST_HOLD)) begin
+      bist_start <= go_bist_run;
+      if (go_bist_hold) begin
         bist_invert <= invert_q;
       end
-      slice_hold <= (op_next == OP_BIST_HOLD) | (op_next == OP_BIST_IDLE) | (op_next == OP_BIST_RUN) |
-                    (op_next == OP_BIST_END) | (op_next == OP_BIST_CLEAR);
-      seq_migrate <= ((op_q == OP_IDLE) & (op_next == OP_RB_MAP)) ? (4'b0001 << bank_q) : 4'd0;
-      seq_drain <= ((op_q == OP_RB_WALK) & (op_next == OP_RB_DRAIN)) ? (4'b0001 << map_bank) : 4'd0;
+      // the next state is a BIST state: entering BIST_HOLD, or in one and not leaving BIST_CLEAR
+      slice_hold <= go_bist_hold | (op_q == OP_BIST_HOLD) | (op_q == OP_BIST_IDLE) | (op_q == OP_BIST_RUN) |
+                    (op_q == OP_BIST_END) | ((op_q == OP_BIST_CLEAR) & ~bist_finish);
+      seq_migrate <= go_rb_map ? (4'b0001 << bank_q) : 4'd0;
+      seq_drain <= go_rb_drain ? (4'b0001 << map_bank) : 4'd0;
       seq_isolate <= rebuild_close ? (4'b0001 << map_bank) : 4'd0;
       seq_power_on <= (command_check & (code_q == CODE_POWER_ON) & accept_power_on) ? (4'b0001 << bank_q) : 4'd0;
     end
@@ -519,7 +557,7 @@ module hsf_top_ctrl
       cycles_q <= 32'd0;
       rebuild_cycles <= 32'd0;
     end else begin
-      if (((op_q == OP_IDLE) & (op_next == OP_RB_MAP)) | ((op_q == OP_RJ_HELD) & (op_next == OP_RJ_WALK))) begin
+      if (go_rb_map | go_rj_walk) begin
         cycles_q <= 32'd0;
       end else if (cycles_run & (cycles_q != 32'hffff_ffff)) begin
         cycles_q <= cycles_q + 32'd1;
