@@ -132,7 +132,10 @@ $(foreach corner,SS TT FF,$(eval $(call openroad_stage,$(BANK),timing_$(corner),
 $(foreach corner,SS TT FF,$(eval $(BANK)/timing_$(corner).stamp $(BANK)/hsf_bank_$(corner).lib: private export HSF_CORNER = $(corner)))
 $(if $(filter 10_cts 14_fill,$(BANK_VIEW_SOURCE)),$(foreach corner,SS TT FF,$(eval $(BANK)/timing_$(corner).stamp $(BANK)/hsf_bank_$(corner).lib: private export HSF_CLOCKS_BUILT = 1)))
 $(if $(filter 14_fill,$(BANK_VIEW_SOURCE)),$(foreach corner,SS TT FF,$(eval $(BANK)/timing_$(corner).stamp $(BANK)/hsf_bank_$(corner).lib: private export HSF_EXTRACT = 1)))
-bank-views: $(BANK)/hsf_bank.lef $(BANK)/hsf_bank_SS.lib $(BANK)/hsf_bank_TT.lib $(BANK)/hsf_bank_FF.lib
+# the slow view's session also writes the registers' mean clock latency, to which the top balances its tree
+$(BANK)/hsf_bank_SS_insertion.txt: $(BANK)/hsf_bank_SS.lib
+	@test -s $@ || (echo "flow: the slow timing view stage wrote no $@"; exit 1)
+bank-views: $(BANK)/hsf_bank.lef $(BANK)/hsf_bank_SS.lib $(BANK)/hsf_bank_TT.lib $(BANK)/hsf_bank_FF.lib $(BANK)/hsf_bank_SS_insertion.txt
 
 bank-synth: $(BANK)/1_synth.v
 bank-place: $(BANK)/reports/placed.rpt
@@ -173,13 +176,16 @@ TOP_LATE := 10_cts 11_grt 12_route 12_extract 13_eco 14_fill
 # targets that it builds for the top, and every bank stage would then run again with them.
 TOP_TARGETS := $(foreach stage,2_floorplan 3_scan 4_pins 5_taps 6_pdn 7_place 8_resize 9_report $(TOP_LATE) route_report_SS route_report_FF,$(TOP)/$(stage).stamp $(TOP)/$(stage).odb) \
   $(TOP)/reports/placed.rpt $(TOP)/reports/routed_SS.rpt $(TOP)/reports/routed_FF.rpt $(TOP)/12_route.spef
-$(foreach target,$(TOP_TARGETS),$(eval $(target): private export HSF_MAX_WIRE_UM = 100))
+# Unbuffered wire at most 60 um: at 100 um the top's routed setup was -131.7 ps (-30.7 ns) on top-route-4, and at 60
+# (top-route-5, a probe on the same netlist) -105.1 ps (-15.6 ns).
+$(foreach target,$(TOP_TARGETS),$(eval $(target): private export HSF_MAX_WIRE_UM = 60))
 $(foreach target,$(TOP_TARGETS),$(eval $(target): private export HSF_SKIP_PIN_ACCESS = 1))
 $(foreach target,$(TOP_TARGETS),$(eval $(target): private export HSF_GATES_AT_PINS = hsf_bank))
 $(foreach stage,$(TOP_LATE),$(eval $(TOP)/$(stage).stamp $(TOP)/$(stage).odb: private export HSF_CORNERS = SS FF))
 $(foreach stage,$(TOP_LATE),$(eval $(TOP)/$(stage).stamp: $(BANK_VIEWS)/hsf_bank_FF.lib))
-$(TOP)/10_cts.stamp $(TOP)/10_cts.odb: private export HSF_CLOCK_BALANCE = 1
-$(TOP)/10_cts.stamp: flow/tcl/top_clock_balance.tcl
+$(foreach stage,10_cts 11_grt,$(eval $(TOP)/$(stage).stamp $(TOP)/$(stage).odb: private export HSF_CLOCK_BALANCE = 1))
+$(foreach stage,10_cts 11_grt,$(eval $(TOP)/$(stage).stamp $(TOP)/$(stage).odb: private export HSF_BANK_INSERTION = $(BANK_VIEWS)/hsf_bank_SS_insertion.txt))
+$(foreach stage,10_cts 11_grt,$(eval $(TOP)/$(stage).stamp: flow/tcl/top_clock_balance.tcl $(BANK_VIEWS)/hsf_bank_SS_insertion.txt))
 $(foreach stage,$(filter-out 10_cts,$(TOP_LATE)),$(eval $(TOP)/$(stage).stamp $(TOP)/$(stage).odb: private export HSF_CLOCKS_BUILT = 1))
 $(eval $(call openroad_stage,$(TOP),10_cts,cts.tcl,$(TOP)/8_resize.odb))
 $(eval $(call openroad_stage,$(TOP),11_grt,global_route.tcl,$(TOP)/10_cts.odb))

@@ -16,3 +16,20 @@ if {[info exists ::env(HSF_EXTRACT)]} {
 }
 
 write_timing_model -library_name hsf_bank_[string tolower $corner] -cell_name hsf_bank $::env(HSF_OUT)
+
+# Write the mean clock latency of the bank's registers at this corner beside the view, taken midway between early
+# and late as the port budgets do. The top balances its tree to it, since the view gives only the shortest and
+# longest clock paths. Like the view, it counts no driving cell on the clock port.
+if {[info exists ::env(HSF_CLOCKS_BUILT)]} {
+  source /opt/signoff/sdc.tcl
+  lassign [::clock_arrival::measure clk] name pins means
+  if {![dict size $pins]} {
+    error "bank timing: clk reaches no register"
+  }
+  set times [lmap {pin corners} $pins {expr {1e12 * [lindex $corners 1]}}]
+  set out [open [file rootname $::env(HSF_OUT)]_insertion.txt w]
+  puts $out "corner $corner"
+  puts $out "registers [llength $times]"
+  puts $out [format "insertion_mean_ps %.1f" [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  close $out
+}

@@ -67,6 +67,35 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Remove the wires of every net on a cell beside a changed one as well: on the bank of bank-route-4 the route stopped
+# twice on a scan input without an access point (DRT-1231), each on an untouched register beside a moved cell,
+# whose old wires then blocked the only way in.
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {}] [$inst getLocation]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend changed_boxes [$box yMin] [list [expr {[$box xMin] - 540}] [expr {[$box xMax] + 540}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![dict exists $changed_boxes [$box yMin]] || [[$inst getMaster] isBlock]} continue
+  foreach span [dict get $changed_boxes [$box yMin]] {
+    lassign $span low high
+    if {[$box xMax] < $low || [$box xMin] > $high} continue
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $touched [$net getName]]} continue
+      dict set touched [$net getName] $net
+      incr neighbours
+    }
+    break
+  }
+}
+puts "eco: $neighbours nets on cells beside a changed one"
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -4,6 +4,27 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
 
+# The tree stage balances on wires estimated from placement. The global route stage balances again on its routes,
+# since on top-signoff-4 the inner banks' pins came 50 to 60 ps before the outer ones' once routed, where the tree
+# stage had them within 10 ps. There each change is routed incrementally before the next measure.
+set phase [expr {[info exists ::balance_phase] ? $::balance_phase : "cts"}]
+proc balance_begin {} {
+  global phase
+  if {$phase eq "grt"} {
+    global_route -start_incremental
+  }
+}
+proc balance_refresh {} {
+  global phase
+  detailed_placement
+  if {$phase eq "grt"} {
+    reroute $::env(HSF_REPORTS)/congestion_balance.rpt
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 # Follow a clock net up through buffers to the net that the first other cell drives.
 proc clock_root {net} {
   while {1} {
@@ -98,7 +119,7 @@ proc delay_pin {pin count tag} {
 # clk alone, so that in test mode scan_clk reaches that multiplexer's trees early by the whole chain (hold -447 ps
 # in the shift mode of top-signoff-2).
 set moved_chains 0
-foreach mux [$block getInsts] {
+foreach mux [expr {$phase eq "cts" ? [$block getInsts] : {}}] {
   if {![string match AO22* [[$mux getMaster] getName]] || ![string match *clk*mux* [$mux getName]]} continue
   set input [$mux findITerm A1]
   set chain {}
@@ -139,23 +160,18 @@ if {$moved_chains} {
   estimate_parasitics -placement
 }
 
-# Read each bank's insertion delay from its slow view, as the middle of its shortest and longest clock paths.
-# The longest alone put the banks' registers 74 to 108 ps ahead of the top's (measure-skew on top-signoff-2),
-# since the banks' registers sit 393 ps into a tree of 275 to 472 ps on average.
-set shortest {}
-set longest {}
-foreach lib $::env(HSF_LIBS) {
-  if {[string match *hsf_bank_SS.lib $lib]} {
-    set text [exec cat $lib]
-    regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> shortest
-    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> longest
-  }
+# Read each bank's insertion delay as its registers' mean clock latency at the slow corner, which the bank's timing
+# view stage writes beside the view from the same session. On bank-route-4 that mean is 323.4 ps, where the middle
+# of the view's shortest and longest clock paths, used before, was 310.3 ps.
+set insertion ""
+set file $::env(HSF_BANK_INSERTION)
+if {[file exists $file]} {
+  regexp -line {^insertion_mean_ps\s+([0-9.]+)$} [exec cat $file] -> insertion
 }
-if {$shortest eq "" || $longest eq ""} {
-  error "balance: the bank's slow view gives no insertion delay"
+if {$insertion eq ""} {
+  error "balance: $file gives no mean register insertion for the bank"
 }
-set insertion [expr {($shortest + $longest) / 2.0}]
-puts [format "balance: bank insertion %.1f ps, the middle of %.1f and %.1f ps" $insertion $shortest $longest]
+puts [format "balance: bank insertion %.1f ps, its registers' mean at the slow corner" $insertion]
 set banks [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "hsf_bank" ? $inst : [continue]}}]
 
 # Delay the clock gates of the banks nearer the root until each bank's pin meets the latest. The delay goes ahead
@@ -164,6 +180,7 @@ for {set round 0} {$round < 3} {incr round} {
   set arrivals [lmap inst $banks {arrival_ps [lindex [get_pins [$inst getName]/clk] 0] clk}]
   set latest [tcl::mathfunc::max {*}$arrivals]
   set moved 0
+  balance_begin
   foreach inst $banks arrival $arrivals {
     set short [expr {$latest - $arrival}]
     puts [format "balance: %s clock pin at %.1f ps, %.1f ps before the latest bank" [$inst getName] $arrival $short]
@@ -180,9 +197,13 @@ for {set round 0} {$round < 3} {incr round} {
     delay_pin $gate_clock [expr {max(1, int($short / 25.0))}] clock_delay_[$inst getName]
     incr moved
   }
-  if {!$moved} break
-  detailed_placement
-  estimate_parasitics -placement
+  if {!$moved} {
+    if {$phase eq "grt"} {
+      global_route -end_incremental
+    }
+    break
+  }
+  balance_refresh
 }
 
 set targets {}
@@ -205,12 +226,28 @@ foreach clock {clk clk_reg} tree {core_clk_regs reg_clk} {
     set short [expr {$target - $mean}]
     puts [format "balance: %s registers at %.1f ps, %.1f ps short of the banks" $clock $mean $short]
     if {$short < 15.0} break
+    balance_begin
     add_delay $net [expr {max(1, int($short / 30.0))}] clock_delay_$clock
     set root [clock_root $net]
-    detailed_placement
-    estimate_parasitics -placement
+    balance_refresh
+  }
+
+  # On the routes, delay every bank's pin alike where the core registers came later than the banks'.
+  if {$phase eq "grt" && $clock eq "clk" && $short < -15.0} {
+    balance_begin
+    foreach inst $banks {
+      set gate [[lindex [lmap pin [[clock_root [[$inst findITerm clk] getNet]] getITerms] {
+        expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getInst]
+      delay_pin [$gate findITerm CLK] [expr {max(1, int(-$short / 25.0))}] clock_delay_[$inst getName]
+    }
+    balance_refresh
+    foreach inst $banks {
+      puts [format "balance: %s clock pin at %.1f ps after delaying the banks" [$inst getName] \
+        [arrival_ps [lindex [get_pins [$inst getName]/clk] 0] clk]]
+    }
   }
 }
+if {$phase ne "cts"} return
 
 # Hang each SRAM's clock pins on the clock net of the nearest core-clock register, since the tree builder puts macros on an early tree.
 set core_root [clock_root [$block findNet core_clk_regs]]
@@ -234,11 +271,36 @@ foreach inst [$block getInsts] {
   if {$best eq ""} {
     error "balance: no core-clock register for [$inst getName]"
   }
+
+  # Drive the SRAM's clock pins from a twin of that register's leaf buffer beside them, so that the SRAM sits at the
+  # leaf's depth without loading it. Hung on the leaf itself, the pins and their wire took a crossbar leaf of 22
+  # registers to 103.7 ps of slew at the typical corner (top-signoff-4).
+  set leaf ""
+  foreach pin [$best getITerms] {
+    if {[$pin isOutputSignal]} {
+      set leaf [$pin getInst]
+    }
+  }
+  if {$leaf eq ""} {
+    error "balance: no buffer drives [$best getName]"
+  }
+  set twin [odb::dbInst_create $block [$leaf getMaster] clkbuf_sram_[$inst getName]]
+  set twin_net [odb::dbNet_create $block clknet_sram_[$inst getName]]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  set pin_box ""
   foreach clock_pin [$inst getITerms] {
     if {[[$clock_pin getMTerm] getName] ni {clk wclk rclk}} continue
     $clock_pin disconnect
-    $clock_pin connect $best
-    puts "balance: [$inst getName]/[[$clock_pin getMTerm] getName] clocked from [$best getName]"
+    $clock_pin connect $twin_net
+    set pin_box [$clock_pin getBBox]
+    puts "balance: [$inst getName]/[[$clock_pin getMTerm] getName] clocked from [$twin getName], a twin of [$leaf getName]"
   }
+  set macro_box [$inst getBBox]
+  set twin_x [expr {[$pin_box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - 2000 : [$macro_box xMax] + 1000}]
+  $twin setLocation [expr {max(0, $twin_x)}] [$pin_box yMin]
+  $twin setPlacementStatus PLACED
 }
+detailed_placement
 estimate_parasitics -placement
