@@ -38,6 +38,9 @@ if {[info exists ::env(HSF_CLOCK_BALANCE)]} {
   source flow/tcl/top_clock_balance.tcl
   read_constraints
   set_propagated_clock [all_clocks]
+
+  # Route every net again, since the slew repair after the balance's incremental routes stopped (EST-0104).
+  global_route -congestion_iterations 30 -congestion_report_file $::env(HSF_REPORTS)/congestion_balanced.rpt -verbose
   estimate_parasitics -global_routing
   report_clock_skew -digits 1
 }

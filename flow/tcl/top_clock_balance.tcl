@@ -184,7 +184,10 @@ for {set round 0} {$round < 3} {incr round} {
   foreach inst $banks arrival $arrivals {
     set short [expr {$latest - $arrival}]
     puts [format "balance: %s clock pin at %.1f ps, %.1f ps before the latest bank" [$inst getName] $arrival $short]
-    if {$short < 10.0} continue
+    # Add a buffer for each 25 ps, rounded, since the next round measures again: rounding up from 12.9 ps put bank 0's
+    # pin 12 ps past the others on the global routes.
+    set count [expr {round($short / 25.0)}]
+    if {!$count} continue
     set gate_clock ""
     foreach pin [[clock_root [[$inst findITerm clk] getNet]] getITerms] {
       if {[$pin isOutputSignal]} {
@@ -194,7 +197,7 @@ for {set round 0} {$round < 3} {incr round} {
     if {$gate_clock eq "" || ![string match ICG* [[[$gate_clock getInst] getMaster] getName]]} {
       error "balance: [$inst getName]/clk is not driven by a clock gate"
     }
-    delay_pin $gate_clock [expr {max(1, int($short / 25.0))}] clock_delay_[$inst getName]
+    delay_pin $gate_clock $count clock_delay_[$inst getName]
     incr moved
   }
   if {!$moved} {
