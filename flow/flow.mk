@@ -170,7 +170,7 @@ $(TOP)/7_place.stamp: flow/tcl/scan_stitch.tcl
 $(TOP)/%: export HSF_ROUTING_TOP = M7
 $(TOP)/%: export HSF_HOLD_MARGIN = 10
 $(TOP)/%: export HSF_LAYER_ADJUSTMENT = 0.25
-TOP_LATE := 10_cts 11_grt 12_route 12_extract 13_eco 14_fill
+TOP_LATE := 10_cts 10_balance 11_grt 12_route 12_extract 13_eco 14_fill
 
 # The top's own settings go on its stage targets alone, since make passes a pattern's settings on to the bank
 # targets that it builds for the top, and every bank stage would then run again with them.
@@ -183,12 +183,13 @@ $(foreach target,$(TOP_TARGETS),$(eval $(target): private export HSF_SKIP_PIN_AC
 $(foreach target,$(TOP_TARGETS),$(eval $(target): private export HSF_GATES_AT_PINS = hsf_bank))
 $(foreach stage,$(TOP_LATE),$(eval $(TOP)/$(stage).stamp $(TOP)/$(stage).odb: private export HSF_CORNERS = SS FF))
 $(foreach stage,$(TOP_LATE),$(eval $(TOP)/$(stage).stamp: $(BANK_VIEWS)/hsf_bank_FF.lib))
-$(foreach stage,10_cts 11_grt,$(eval $(TOP)/$(stage).stamp $(TOP)/$(stage).odb: private export HSF_CLOCK_BALANCE = 1))
-$(foreach stage,10_cts 11_grt,$(eval $(TOP)/$(stage).stamp $(TOP)/$(stage).odb: private export HSF_BANK_INSERTION = $(BANK_VIEWS)/hsf_bank_SS_insertion.txt))
-$(foreach stage,10_cts 11_grt,$(eval $(TOP)/$(stage).stamp: flow/tcl/top_clock_balance.tcl $(BANK_VIEWS)/hsf_bank_SS_insertion.txt))
+$(TOP)/10_cts.stamp $(TOP)/10_cts.odb: private export HSF_CLOCK_BALANCE = 1
+$(foreach stage,10_cts 10_balance,$(eval $(TOP)/$(stage).stamp $(TOP)/$(stage).odb: private export HSF_BANK_INSERTION = $(BANK_VIEWS)/hsf_bank_SS_insertion.txt))
+$(foreach stage,10_cts 10_balance,$(eval $(TOP)/$(stage).stamp: flow/tcl/top_clock_balance.tcl $(BANK_VIEWS)/hsf_bank_SS_insertion.txt))
 $(foreach stage,$(filter-out 10_cts,$(TOP_LATE)),$(eval $(TOP)/$(stage).stamp $(TOP)/$(stage).odb: private export HSF_CLOCKS_BUILT = 1))
 $(eval $(call openroad_stage,$(TOP),10_cts,cts.tcl,$(TOP)/8_resize.odb))
-$(eval $(call openroad_stage,$(TOP),11_grt,global_route.tcl,$(TOP)/10_cts.odb))
+$(eval $(call openroad_stage,$(TOP),10_balance,balance_route.tcl,$(TOP)/10_cts.odb))
+$(eval $(call openroad_stage,$(TOP),11_grt,global_route.tcl,$(TOP)/10_balance.odb))
 $(eval $(call openroad_stage,$(TOP),12_route,detail_route.tcl,$(TOP)/11_grt.odb))
 $(eval $(call openroad_stage,$(TOP),12_extract,extract.tcl,$(TOP)/12_route.odb,$(TOP)/12_route.spef))
 $(eval $(call openroad_stage,$(TOP),13_eco,eco.tcl,$(TOP)/12_route.odb))

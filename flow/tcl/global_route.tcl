@@ -31,20 +31,6 @@ proc reroute {report} {
   }
 }
 
-# Balance a top's tree again on the global routes, and read the constraints again so that the port budgets follow it.
-if {[info exists ::env(HSF_CLOCK_BALANCE)]} {
-  set ::balance_phase grt
-  source /opt/signoff/sdc.tcl
-  source flow/tcl/top_clock_balance.tcl
-  read_constraints
-  set_propagated_clock [all_clocks]
-
-  # Route every net again, since the slew repair after the balance's incremental routes stopped (EST-0104).
-  global_route -congestion_iterations 30 -congestion_report_file $::env(HSF_REPORTS)/congestion_balanced.rpt -verbose
-  estimate_parasitics -global_routing
-  report_clock_skew -digits 1
-}
-
 # Repair slew and capacitance, at the top with a cap on unbuffered wire, then setup and hold, on the global routes.
 set wire_limit [expr {[info exists ::env(HSF_MAX_WIRE_UM)] ? [list -max_wire_length $::env(HSF_MAX_WIRE_UM)] : {}}]
 repair_design -slew_margin 10 -cap_margin 10 {*}$wire_limit
