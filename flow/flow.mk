@@ -67,6 +67,23 @@ $(or $(5),$(1)/$(2).odb): $(1)/$(2).stamp
 	  > $(1)/logs/$(2).log 2>&1 || (tail -30 $(1)/logs/$(2).log; exit 1)
 endef
 
+# own stage that may stop for another try: as openroad_stage, run again up to four times while its log asks for it
+define openroad_retry_stage
+$(1)/$(2).stamp: FORCE $(4) flow/tcl/$(3) flow/tcl/setup.tcl $$($(notdir $(1))_INPUTS)
+	@HSF_STAMP_SETTINGS="$$(HSF_LEFS) $$(HSF_LIBS) $$(HSF_SDC) $$(HSF_DENSITY) $$(HSF_SYNC_FIRST) $$(HSF_CORNERS) $$(HSF_CLOCKS_BUILT) $$(HSF_HOLD_MARGIN) $$(HSF_LAYER_ADJUSTMENT) $$(HSF_MAX_WIRE_UM) $$(HSF_SKIP_PIN_ACCESS)$$(if $$(HSF_GATES_AT_PINS), gates $$(HSF_GATES_AT_PINS))$$(if $$(HSF_UPPER_ADJUSTMENT), upper $$(HSF_UPPER_ADJUSTMENT))$$(if $$(HSF_EXTRACT), extract)" flow/hash.sh $$@ $$(filter-out FORCE,$$^)
+
+$(1)/$(2).odb: $(1)/$(2).stamp
+	@echo "flow: $(notdir $(1)) $(2)"
+	@mkdir -p $(1)/logs $(1)/reports
+	@rm -f $(1)/reports/eco_access_nets.txt
+	@for try in 1 2 3 4; do \
+	  echo "flow: $(notdir $(1)) $(2), try $$$$try"; \
+	  if HSF_IN=$(4) HSF_OUT=$$@ HSF_REPORTS=$(1)/reports $(OPENROAD) -threads $(HSF_THREADS) -no_init -exit flow/tcl/$(3) \
+	    > $(1)/logs/$(2)_$$$$try.log 2>&1; then cp $(1)/logs/$(2)_$$$$try.log $(1)/logs/$(2).log; exit 0; fi; \
+	  grep -q "run the stage again" $(1)/logs/$(2)_$$$$try.log || { tail -30 $(1)/logs/$(2)_$$$$try.log; exit 1; }; \
+	done; echo "flow: $(2) asked for a fifth try"; exit 1
+endef
+
 # bank
 BANK := $(FLOW_BUILD)/hsf_bank
 BANK_RTL ?= $(call design_files,designs/hsf_bank.json)
@@ -104,17 +121,17 @@ $(eval $(call openroad_stage,$(BANK),11_grt,global_route.tcl,$(BANK)/10_cts.odb)
 $(BANK)/11_grt.stamp $(BANK)/11_grt.odb: private export HSF_UPPER_ADJUSTMENT = M5 0.1 M6 0.0
 $(eval $(call openroad_stage,$(BANK),12_route,detail_route.tcl,$(BANK)/11_grt.odb))
 $(eval $(call openroad_stage,$(BANK),12_extract,extract.tcl,$(BANK)/12_route.odb,$(BANK)/12_route.spef))
-$(eval $(call openroad_stage,$(BANK),13_eco,eco.tcl,$(BANK)/12_route.odb))
+$(eval $(call openroad_retry_stage,$(BANK),13_eco,eco.tcl,$(BANK)/12_route.odb))
 $(BANK)/13_eco.stamp: $(BANK)/12_route.spef
 $(BANK)/13_eco.stamp $(BANK)/13_eco.odb: private export HSF_SPEF = $(BANK)/12_route.spef
-$(eval $(call openroad_stage,$(BANK),14_fill,fill.tcl,$(BANK)/12_route.odb))
+$(eval $(call openroad_stage,$(BANK),14_fill,fill.tcl,$(BANK)/13_eco.odb))
 $(foreach corner,SS FF,$(eval $(call openroad_stage,$(BANK),route_report_$(corner),report.tcl,$(BANK)/14_fill.odb,$(BANK)/reports/routed_$(corner).rpt)))
 $(foreach corner,SS FF,$(eval $(BANK)/route_report_$(corner).stamp $(BANK)/reports/routed_$(corner).rpt: private export HSF_CORNER = $(corner)))
 $(foreach corner,SS FF,$(eval $(BANK)/route_report_$(corner).stamp $(BANK)/reports/routed_$(corner).rpt: private export HSF_CLOCKS_BUILT = 1))
 $(foreach corner,SS FF,$(eval $(BANK)/route_report_$(corner).stamp $(BANK)/reports/routed_$(corner).rpt: private export HSF_SDC = flow/sdc/hsf_bank_func.sdc flow/sdc/hsf_bank.sdc flow/sdc/hsf_bank_scan.sdc))
 $(eval $(call klayout_gds,$(BANK),hsf_bank,$(PLATFORM_DIR)/lef/fakeram_256x128.lef,$(STDCELL_GDS)))
 
-# The routed ECO stage stands outside the chain (bank-eco, top-eco), since its detailed route has not yet been seen to converge.
+# The bank's routed ECO stage is in its chain. The top's stands outside it (top-eco), since it has not been run.
 bank-eco: $(BANK)/13_eco.odb
 
 bank-route: $(BANK)/14_fill.odb $(BANK)/reports/routed_SS.rpt $(BANK)/reports/routed_FF.rpt

@@ -20,11 +20,45 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {}] [$inst getLocation]]
 }
 
+global_route -start_incremental
+
+# Give each register that hangs on a clock net more than 40 um from that net's buffer a buffer of its own beside it.
+# On the bank of bank-route-4 the tree left SRAM 0's compare register on a branch net 96 um from its driver, and its
+# clock pin came out at 62.2 ps of slew at the typical corner, against 60.
+set clock_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set local_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} continue
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) < 40000} continue
+  set buffer [odb::dbInst_create $block $clock_master clkbuf_local_$local_buffers]
+  set local_net [odb::dbNet_create $block clknet_local_$local_buffers]
+  $local_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $local_net
+  $clock_pin disconnect
+  $clock_pin connect $local_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco: [$inst getName] clocked from its own buffer, [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}] um from [$driver getName]"
+  incr local_buffers
+}
+
 # Repair slew, setup and hold on the extracted wires, and legalise the new cells. Hold keeps a 5 ps margin for the
 # top's flat timing, half the global route's, since these wires are final.
 # Repair setup by sizing and threshold swaps alone. Buffering on the routed database rebuilt a net's tree from
 # global routes that reached one of its 22 pins and stopped the stage (RSZ-0074 on the bank of bank-route-4).
-global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 set sizing_only {-skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal}
 repair_timing -setup -setup_margin 5 {*}$sizing_only -verbose
