@@ -131,7 +131,7 @@ $(foreach corner,SS FF,$(eval $(BANK)/route_report_$(corner).stamp $(BANK)/repor
 $(foreach corner,SS FF,$(eval $(BANK)/route_report_$(corner).stamp $(BANK)/reports/routed_$(corner).rpt: private export HSF_SDC = flow/sdc/hsf_bank_func.sdc flow/sdc/hsf_bank.sdc flow/sdc/hsf_bank_scan.sdc))
 $(eval $(call klayout_gds,$(BANK),hsf_bank,$(PLATFORM_DIR)/lef/fakeram_256x128.lef,$(STDCELL_GDS)))
 
-# The bank's routed ECO stage is in its chain. The top's stands outside it (top-eco), since it has not been run.
+# The routed ECO stage is in both chains (bank-eco, top-eco build it alone).
 bank-eco: $(BANK)/13_eco.odb
 
 bank-route: $(BANK)/14_fill.odb $(BANK)/reports/routed_SS.rpt $(BANK)/reports/routed_FF.rpt
@@ -209,10 +209,10 @@ $(eval $(call openroad_stage,$(TOP),10_balance,balance_route.tcl,$(TOP)/10_cts.o
 $(eval $(call openroad_stage,$(TOP),11_grt,global_route.tcl,$(TOP)/10_balance.odb))
 $(eval $(call openroad_stage,$(TOP),12_route,detail_route.tcl,$(TOP)/11_grt.odb))
 $(eval $(call openroad_stage,$(TOP),12_extract,extract.tcl,$(TOP)/12_route.odb,$(TOP)/12_route.spef))
-$(eval $(call openroad_stage,$(TOP),13_eco,eco.tcl,$(TOP)/12_route.odb))
+$(eval $(call openroad_retry_stage,$(TOP),13_eco,eco.tcl,$(TOP)/12_route.odb))
 $(TOP)/13_eco.stamp: $(TOP)/12_route.spef
 $(TOP)/13_eco.stamp $(TOP)/13_eco.odb: private export HSF_SPEF = $(TOP)/12_route.spef
-$(eval $(call openroad_stage,$(TOP),14_fill,fill.tcl,$(TOP)/12_route.odb))
+$(eval $(call openroad_stage,$(TOP),14_fill,fill.tcl,$(TOP)/13_eco.odb))
 $(foreach corner,SS FF,$(eval $(call openroad_stage,$(TOP),route_report_$(corner),report.tcl,$(TOP)/14_fill.odb,$(TOP)/reports/routed_$(corner).rpt)))
 $(foreach corner,SS FF,$(eval $(TOP)/route_report_$(corner).stamp $(TOP)/reports/routed_$(corner).rpt: private export HSF_CORNER = $(corner)))
 $(foreach corner,SS FF,$(eval $(TOP)/route_report_$(corner).stamp $(TOP)/reports/routed_$(corner).rpt: private export HSF_CLOCKS_BUILT = 1))

@@ -130,6 +130,22 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $neighbours nets on cells beside a changed one"
+
+# Route again the signal nets of the markers that the detailed route stage left, if any. On the top of top-route-6
+# it ended with 6 markers, shorts and spacing on M6 beside the supply straps in one 5 um spot.
+set route_markers $::env(HSF_REPORTS)/route_drc.rpt
+if {[file exists $route_markers]} {
+  set marked 0
+  foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} [exec cat $route_markers]] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched $name]} continue
+      dict set touched $name $net
+      incr marked
+    }
+  }
+  puts "eco: $marked nets of the detailed route's markers"
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
