@@ -36,7 +36,10 @@ input without an access point:
 
    [ERROR DRT-1231] Pin u_victims.g_entry\[14\].stored_addr\[2\]$_DFF_P_/SI does not have access point
 
-Before the second try started, the net of a second victim-table scan input
+Neither this register nor the one on ``net11996`` had a changed cell beside
+it: in the routed database after the ECO, the nearest new or changed cell was
+a hold buffer three and four rows away, so the neighbour rule above did not
+cover them. Before the second try started, the net of a second victim-table scan input
 (``net11996``), on which an earlier probe of this stage had stopped, was
 added by hand to the list that the first try had written. With both nets'
 wires removed the second try routed to 0 markers (2,262, 515, 475, 54 and 0

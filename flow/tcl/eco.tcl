@@ -101,9 +101,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Remove the wires of every net on a cell beside a changed one as well: on the bank of bank-route-4 the route stopped
-# twice on a scan input without an access point (DRT-1231), each on an untouched register beside a moved cell,
-# whose old wires then blocked the only way in.
+# Remove the wires of every net on a cell beside a changed one as well, so that their pins are reached afresh beside
+# the new shapes. This is a precaution: the stops on pins without an access point (DRT-1231) on the bank of
+# bank-route-4 were on scan inputs of untouched registers, the nearest changed cell three or four rows away.
 set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -155,8 +155,8 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(HSF_REPORTS)/congestion_eco.rpt
 
-# Route the nets that an earlier try of this stage found without an access point beside a moved cell (DRT-1231)
-# again as well. A second route in the same session as the failed one left 3,109 markers that it never cleared.
+# Route the nets that an earlier try of this stage found with a pin without an access point (DRT-1231) again as
+# well; routed from scratch, they found one. A second route in the same session as the failed one left 3,109 markers that it never cleared.
 set access_file $::env(HSF_REPORTS)/eco_access_nets.txt
 if {[file exists $access_file]} {
   foreach name [split [string trim [exec cat $access_file]] "\n"] {
