@@ -151,10 +151,11 @@ Findings
        map; the first run fails on every rail at the top (6.3 to 8.8% on the
        banks' rails, 8.8% on ``VSS`` and 17.9% on ``VDD``, against 1.8%),
        and the bank's own drop is 0.38% against 0.6% (``top-signoff-1``,
-       ``bank-signoff-1``); every rail now passes, the top's at 1.18%
-       (``VDD``), 1.73% (``VSS``) and 1.25 to 1.44% (``VDD_B0`` to
-       ``VDD_B3``), the bank's at 0.50% and 0.57% (``top-signoff-4``,
-       ``bank-signoff-4``)
+       ``bank-signoff-1``); every rail passed on ``top-signoff-4`` (1.18% on
+       ``VDD``, 1.73% on ``VSS``, 1.25 to 1.44% on ``VDD_B0`` to ``VDD_B3``);
+       on ``top-signoff-6``, with 1,680 more cells in the top's section,
+       ``VSS`` misses at 1.90% and the other rails pass (1.22%, 1.25 to
+       1.44%); the bank's own drop is 0.50% and 0.57% (``bank-signoff-5``)
 
 Lesser points were taken into the plan as well:
 

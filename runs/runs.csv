@@ -26,3 +26,7 @@ bank-route-4,hsf_bank,detailed route,-52.4,-1433.6,-22.6,0,0,5871,40938,bank_rou
 bank-signoff-4,hsf_bank,sign-off,-52.4,-745.3,-10.1,0,0,5871,40938,bank_route_4.rst
 top-route-4,hsf_top,detailed route,-131.7,-30672.7,-22.3,0,0,3827,27492,top_route_4.rst
 top-signoff-4,hsf_top,sign-off,-131.7,-30220,-24.5,0,0,3827,27492,top_route_4.rst
+bank-eco-5,hsf_bank,routed ECO,-18.7,-654.6,-18.9,0,0,5873,40955,bank_eco_5.rst
+bank-signoff-5,hsf_bank,sign-off,-14.8,-56.2,-11.2,0,0,5873,40955,bank_eco_5.rst
+top-route-6,hsf_top,routed ECO,-78.2,-11021,1.1,0,0,3892,29172,top_route_6.rst
+top-signoff-6,hsf_top,sign-off,-78.2,-11130,3.6,0,0,3892,29172,top_route_6.rst
