@@ -222,4 +222,6 @@ Run by ``make -k measure-all sim-all`` on ``bank-signoff-5`` and
   the script finds no path across a bank boundary and fails, as before.
 * ``measure-util`` 55.9%, ``measure-channels`` (widest 9.94 um),
   ``measure-slvt`` (bank 1.9%, top 10.8%, all 3.3%), ``upf-check``,
-  ``xprop-sim`` (385 cycles) and ``iso-sim`` (2,149 cycles) pass.
+  ``xprop-sim`` (385 cycles), ``iso-sim`` (2,149 cycles) and ``scan-sim``
+  (16 bank chains of 1,440 or 1,441 flops and 4 top chains of 773 or 774,
+  26,145 scan flops in all) pass.
