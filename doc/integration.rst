@@ -219,10 +219,9 @@ in the L2.
 Not yet delivered
 -----------------
 
-Layout beyond placement is not yet run. Clock tree synthesis, routing,
-extraction, ECOs and sign-off are still to come. The GDS, the SPEF, the
-final netlist, the timing models and LEF abstracts of the routed blocks and
-the per-rail IR reports do not exist yet. The four-state simulation of the
-final netlist through a bank's rebuild, isolation and power-up is still to be
-run. The block is not signed off. The run records in ``runs/`` list what has
-been run and with what result.
+Both levels are placed, routed and taken to GDS, with their final netlists,
+SPEF, timing views, LEF abstracts and per-rail IR reports, and ``signoff``
+has run on both. Neither level is signed off yet: each open item stands in
+``signoff/pending`` with its figure. ``make signoff`` has not yet been run
+whole from a clean checkout. The run records in ``runs/`` list what has been
+run and with what result.

@@ -404,6 +404,15 @@ hold flops of both domains. The register clock's flops stand together at the
 end of one chain, so that the top's chains change clock only once. The banks
 take their ``clk`` pin from the muxed core tree.
 
+Each bank's clock gate hangs on a branch of its own from the root of the core
+tree, right after the mux, so that a bank's registers and the top's share the
+clock path up to there. Because sign-off derates every clock path by 5%, a
+crossing between the levels loses about 5% of the clock paths that they do
+not share, which are the bank's own tree (about 325 ps at SS), its branch and
+the top's tree to its registers. The top's tree is delayed to meet the banks'
+registers. Where a bank's output still reaches a top register late, that
+register is clocked up to 100 ps later, if its own outputs have the slack.
+
 Groups of flops that load together, such as an entry of the victim table, the
 write buffer or the response queue, are clocked through ``hsf_clock_gate``.
 Flops and the clock tree use LVT cells, and SLVT cells are used only where

@@ -6,6 +6,7 @@ estimate_parasitics -placement
 # Estimate clock wires on M5, where the tree is routed, since the platform's figure of 51 ohm/um is for a narrower layer.
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-$::env(HSF_ROUTING_TOP) -clock M4-$::env(HSF_ROUTING_TOP)
+hold_clock_cells 0
 
 # Upsize the clock gates, because an x1 gate is the root of a subtree of up to 580 registers.
 foreach inst [[ord::get_db_block] getInsts] {
@@ -14,6 +15,29 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 detailed_placement
+
+# Take the banks' clock gates off the clock while the tree is built, since the tree builder gave each outer bank a clone
+# of the clock multiplexer of its own on the root's first branch, so that the banks' and the top's registers shared only
+# 150 ps of a clock path of about 850 ps, and the 5% OCV derate on the rest cost each crossing about 75 ps (top-signoff-6).
+# The balance step hangs the gates on branches of their own from the register tree's root.
+set bank_gates {}
+if {[info exists ::env(HSF_CLOCK_BALANCE)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "hsf_bank"} continue
+    set gate ""
+    foreach pin [[[$inst findITerm clk] getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        set gate [$pin getInst]
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "cts: [$inst getName]/clk is not driven by a clock gate"
+    }
+    [$gate findITerm CLK] disconnect
+    lappend bank_gates $gate
+  }
+  puts "cts: [llength $bank_gates] bank clock gates taken off the clock"
+}
 
 # Build the tree with strong buffers, clustered sinks and repaired clock nets.
 repair_clock_inverters
@@ -137,7 +161,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
-# Repair setup at either corner. Hold waits for routed parasitics, since its buffers on estimated wires cost the setup paths that share their nets.
+# Repair setup at either corner, with the clock multiplexers and gates held. Hold waits for routed parasitics, since its
+# buffers on estimated wires cost the setup paths that share their nets.
+hold_clock_cells 1
 repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
 detailed_placement
 check_placement

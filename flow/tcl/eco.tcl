@@ -61,9 +61,11 @@ foreach inst [$block getInsts] {
 # global routes that reached one of its 22 pins and stopped the stage (RSZ-0074 on the bank of bank-route-4).
 repair_design -slew_margin 5 -cap_margin 5
 set sizing_only {-skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal}
+hold_clock_cells 1
 repair_timing -setup -setup_margin 5 {*}$sizing_only -verbose
 repair_timing -hold -hold_margin 5 -verbose
 repair_timing -setup -setup_margin 0 {*}$sizing_only -verbose
+hold_clock_cells 0
 
 # Legalise with the untouched cells locked, so that only new and resized cells move, and free them all if that fails.
 set locked {}

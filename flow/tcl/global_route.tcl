@@ -32,21 +32,27 @@ proc reroute {report} {
 }
 
 # Repair slew and capacitance, at the top with a cap on unbuffered wire, then setup and hold, on the global routes.
+# Free the clock multiplexers and gates first, since electrical repair cannot buffer a net with a dont_touch load (RSZ-3006).
 set wire_limit [expr {[info exists ::env(HSF_MAX_WIRE_UM)] ? [list -max_wire_length $::env(HSF_MAX_WIRE_UM)] : {}}]
+hold_clock_cells 0
 repair_design -slew_margin 10 -cap_margin 10 {*}$wire_limit
 global_route -start_incremental
 detailed_placement
 reroute $::env(HSF_REPORTS)/congestion_repair.rpt
 estimate_parasitics -global_routing
+hold_clock_cells 1
 repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
+hold_clock_cells 0
 global_route -start_incremental
 detailed_placement
 reroute $::env(HSF_REPORTS)/congestion_setup.rpt
 estimate_parasitics -global_routing
 
 # Repair hold with a margin for the top's flat timing, then win back the setup that its buffers cost.
+hold_clock_cells 1
 repair_timing -hold -hold_margin $::env(HSF_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
+hold_clock_cells 0
 global_route -start_incremental
 detailed_placement
 reroute $::env(HSF_REPORTS)/congestion_timing.rpt

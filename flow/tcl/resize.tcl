@@ -15,6 +15,10 @@ repair_design -slew_margin 10 -cap_margin 10 {*}$wire_limit
 detailed_placement
 estimate_parasitics -placement
 
+# Keep the clock multiplexers and gates as they are, since setup repair cloned the core clock's multiplexer for the
+# outer banks' clock gates (top-route-6), which left the banks and the top's registers only the clock root in common.
+hold_clock_cells 1
+
 # Repair setup once at placement, with SLVT free, and legalise again.
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 detailed_placement

@@ -93,3 +93,12 @@ proc read_constraints {} {
 if {[info exists ::env(HSF_SDC)]} {
   read_constraints
 }
+
+# Mark the clock multiplexers and gates dont_touch for repair, or free them for the tree builder.
+proc hold_clock_cells {hold} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *clk*mux.u_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch $hold
+    }
+  }
+}

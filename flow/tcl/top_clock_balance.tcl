@@ -174,6 +174,82 @@ if {$insertion eq ""} {
 puts [format "balance: bank insertion %.1f ps, its registers' mean at the slow corner" $insertion]
 set banks [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "hsf_bank" ? $inst : [continue]}}]
 
+# Hang each bank's clock gate on a branch of its own from the net that feeds the core register tree, so that the
+# banks' and the top's registers share the clock path up to there. A branch runs up the top section to the band, along
+# the band and down the channel to its gate, where a bank lies in the way, with a fast buffer every 75 um. The tree stage
+# took the gates off the clock before the tree was built.
+if {$phase eq "cts"} {
+  set branch_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+  set branch_step 75000
+  set tap [clock_root [$block findNet core_clk_regs]]
+  set tap_driver ""
+  foreach pin [$tap getITerms] {
+    if {[$pin isOutputSignal]} {
+      set tap_driver [$pin getInst]
+    }
+  }
+  if {$tap_driver eq ""} {
+    error "balance: no cell drives the register tree's root net [$tap getName]"
+  }
+  lassign [$tap_driver getLocation] tap_x tap_y
+  set bank_boxes [lmap inst $banks {$inst getBBox}]
+  set north [expr {[tcl::mathfunc::max {*}[lmap box $bank_boxes {$box yMax}]] + 4000}]
+  set south [expr {[tcl::mathfunc::min {*}[lmap box $bank_boxes {$box yMin}]] - 4000}]
+  foreach inst $banks {
+    set gate [[lindex [lmap pin [[[$inst findITerm clk] getNet] getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getInst]
+    set gate_clock [$gate findITerm CLK]
+    if {[$gate_clock getNet] ne "NULL"} {
+      error "balance: [$gate getName] is still on the clock"
+    }
+    lassign [$gate getLocation] gate_x gate_y
+
+    # corners of the branch's path
+    set low_x [expr {min($tap_x, $gate_x)}]
+    set high_x [expr {max($tap_x, $gate_x)}]
+    set blocked 0
+    foreach box $bank_boxes {
+      if {[$box xMin] < $high_x && [$box xMax] > $low_x && [$box yMin] < $tap_y && [$box yMax] > $tap_y} {
+        set blocked 1
+      }
+    }
+    if {$blocked} {
+      set band [expr {abs($north - $gate_y) < abs($gate_y - $south) ? $north : $south}]
+      set corners [list $tap_x $tap_y $tap_x $band $gate_x $band $gate_x $gate_y]
+    } else {
+      set corners [list $tap_x $tap_y $gate_x $tap_y $gate_x $gate_y]
+    }
+
+    # buffers along the path, the first at the tap
+    set points [list [list $tap_x $tap_y]]
+    set carried 0
+    foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+      if {$x1 eq ""} break
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      for {set at [expr {$branch_step - $carried}]} {$at < $length} {incr at $branch_step} {
+        set share [expr {double($at) / $length}]
+        lappend points [list [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]]
+      }
+      set carried [expr {($carried + $length) % $branch_step}]
+    }
+    set previous $tap
+    set index 0
+    foreach point $points {
+      set buffer [odb::dbInst_create $block $branch_master clkbuf_branch_[$inst getName]_$index]
+      $buffer setLocation {*}$point
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $block clknet_branch_[$inst getName]_$index]
+      $previous setSigType CLOCK
+      [$buffer findITerm Y] connect $previous
+      incr index
+    }
+    $gate_clock connect $previous
+    puts "balance: [$gate getName] on a branch of [llength $points] buffers from [$tap getName]"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Delay the clock gates of the banks nearer the root until each bank's pin meets the latest. The delay goes ahead
 # of the gate, so that the gate still samples its enable just before its bank's pin sees the edge.
 for {set round 0} {$round < 3} {incr round} {

@@ -324,6 +324,85 @@ foreach net_name {VDD VSS} {
 }
 puts "grid: $extended M5 straps extended to the outermost rail of their net"
 
+# Add a rail and a ground strap on M5 at each end of the top section's rows, beside the inner banks, with vias to the
+# rails and to the M6 straps. pdngen drops the pattern's straps there within the banks' halo, so the rows ran 6.3 um
+# from their ends to the first strap, and a clock buffer at a row's end drew 13.3 mV of ground drop along the rails
+# (top-signoff-6).
+set section_left [[[$block findInst [lindex $banks 1]] getBBox] xMax]
+set bank_bottom [[[$block findInst [lindex $banks 0]] getBBox] yMin]
+set bank_top [[[$block findInst [lindex $banks 0]] getBBox] yMax]
+set section_right [[[$block findInst [lindex $banks 2]] getBBox] xMin]
+set row_left ""
+set row_right ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] > $section_left && [$box xMax] < $section_right} {
+    if {$row_left eq "" || [$box xMin] < $row_left} { set row_left [$box xMin] }
+    if {$row_right eq "" || [$box xMax] > $row_right} { set row_right [$box xMax] }
+  }
+}
+if {$row_left eq ""} {
+  error "grid: no row lies in the top section"
+}
+set edge_straps 0
+set edge_vias 0
+foreach net_name {VDD VSS} shift {0 192} {
+  set net [$block findNet $net_name]
+  set rails {}
+  set upper {}
+  set uses {}
+  set patch {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        dict incr uses [list [[$via getBottomLayer] getName] [$via getName]]
+      } elseif {[$box getTechLayer] eq $m2 && [$box getWireShapeType] eq "FOLLOWPIN"} {
+        lappend rails [list [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMax]]
+      } elseif {[$box getTechLayer] eq [$tech findLayer M6] && [$box getWireShapeType] eq "STRIPE"} {
+        lappend upper [list [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMax]]
+      } elseif {[$box getTechLayer] eq $m3 && [$box getWireShapeType] eq "DRCFILL"} {
+        set patch [list [expr {([$box xMax] - [$box xMin]) / 2}] [expr {([$box yMax] - [$box yMin]) / 2}]]
+      }
+    }
+  }
+  set stack {}
+  foreach layer {M2 M3 M4 M5} {
+    set best 0
+    dict for {key count} $uses {
+      if {[lindex $key 0] eq $layer && $count > $best} {
+        set best $count
+        dict set stack $layer [$block findVia [lindex $key 1]]
+      }
+    }
+  }
+  if {[dict size $stack] != 4 || $patch eq ""} {
+    error "grid: no M2 to M6 via stack found on $net_name"
+  }
+  lassign $patch half_x half_y
+  set wire [odb::dbSWire_create $net ROUTED]
+  foreach x [list [expr {$row_left + 500 + $shift}] [expr {$row_right - 500 - 192 + $shift}]] {
+    odb::dbSBox_create $wire $m5 [expr {$x - 60}] $bank_bottom [expr {$x + 60}] $bank_top STRIPE
+    incr edge_straps
+    foreach rail $rails {
+      lassign $rail left y right
+      if {$left > $x || $right < $x || $y <= $bank_bottom || $y >= $bank_top} continue
+      foreach layer {M2 M3 M4} {
+        odb::dbSBox_create $wire [dict get $stack $layer] $x $y STRIPE
+      }
+      odb::dbSBox_create $wire $m3 [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] [expr {$y + $half_y}] DRCFILL
+      incr edge_vias
+    }
+    foreach strap $upper {
+      lassign $strap left y right
+      if {$left > $x - 60 || $right < $x + 60 || $y <= $bank_bottom || $y >= $bank_top} continue
+      odb::dbSBox_create $wire [dict get $stack M5] $x $y STRIPE
+      incr edge_vias
+    }
+  }
+}
+puts "grid: $edge_straps M5 straps at the ends of the top section's rows, with $edge_vias vias"
+
 
 # Build M8 and M9 by odb, since pdngen cannot repair the channels between the bank grids on a lattice this fine (PDN-0179).
 # Lay both layers as one lattice of 2.0 um straps 1.0 um apart, rail and ground in turn, the widest that the deck allows.
