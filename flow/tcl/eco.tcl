@@ -55,6 +55,15 @@ foreach inst [$block getInsts] {
   incr local_buffers
 }
 
+# In the top, clock the registers that a bank's output still reaches late later again, as the balance on global routes
+# does, now on the extracted wires.
+set banks [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "hsf_bank" ? $inst : [continue]}}]
+if {[llength $banks]} {
+  source flow/tcl/clock_skew.tcl
+  lassign [delay_late_registers $banks clock_skew_eco] delayed chains skipped
+  puts "eco: $delayed registers that bank outputs reach late clocked later on $chains chains, $skipped left for want of room"
+}
+
 # Repair slew, setup and hold on the extracted wires, and legalise the new cells. Hold keeps a 5 ps margin for the
 # top's flat timing, half the global route's, since these wires are final.
 # Repair setup by sizing and threshold swaps alone. Buffering on the routed database rebuilt a net's tree from
