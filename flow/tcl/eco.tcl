@@ -55,11 +55,13 @@ foreach inst [$block getInsts] {
   incr local_buffers
 }
 
-# In the top, clock the registers that a bank's output still reaches late later again, as the balance on global routes
-# does, now on the extracted wires.
+# In the top, take the port registers off their delay chains, and clock the registers that a bank's output still
+# reaches late later again, as the balance on global routes does, now on the extracted wires.
 set banks [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "hsf_bank" ? $inst : [continue]}}]
+set skew_nets {}
 if {[llength $banks]} {
   source flow/tcl/clock_skew.tcl
+  set skew_nets [undo_port_delay]
   lassign [delay_late_registers $banks clock_skew_eco] delayed chains skipped
   puts "eco: $delayed registers that bank outputs reach late clocked later on $chains chains, $skipped left for want of room"
 }
@@ -141,6 +143,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $neighbours nets on cells beside a changed one"
+foreach name $skew_nets {
+  dict set touched $name [$block findNet $name]
+}
 
 # Route again the signal nets of the markers that the detailed route stage left, if any. On the top of top-route-6
 # it ended with 6 markers, shorts and spacing on M6 beside the supply straps in one 5 um spot.
