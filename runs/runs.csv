@@ -30,3 +30,9 @@ bank-eco-5,hsf_bank,routed ECO,-18.7,-654.6,-18.9,0,0,5873,40955,bank_eco_5.rst
 bank-signoff-5,hsf_bank,sign-off,-14.8,-56.2,-11.2,0,0,5873,40955,bank_eco_5.rst
 top-route-6,hsf_top,routed ECO,-78.2,-11021,1.1,0,0,3892,29172,top_route_6.rst
 top-signoff-6,hsf_top,sign-off,-78.2,-11130,3.6,0,0,3892,29172,top_route_6.rst
+top-route-7,hsf_top,routed ECO,-36.4,-2274,3.2,0,0,3849,28931,top_route_7.rst
+top-signoff-7,hsf_top,sign-off (stopped before DRC),-36.4,-2275,6.2,0,not run,3849,28931,top_route_7.rst
+top-eco-8,hsf_top,routed ECO,-17.4,-95,1.2,0,0,3866,29113,top_route_7.rst
+top-signoff-8,hsf_top,sign-off (stopped before DRC),-25.7,-114,3.6,0,not run,3866,29113,top_route_7.rst
+top-eco-9,hsf_top,routed ECO,-19.6,-128,3.2,0,0,3865,29100,top_route_7.rst
+top-signoff-9,hsf_top,sign-off,-26.1,-147,3.2,0,0,3865,29100,top_route_7.rst
