@@ -58,7 +58,7 @@ STDCELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(fla
 # own stage: $(1) level folder, $(2) stage, $(3) script, $(4) input, $(5) output (default the stage's database)
 define openroad_stage
 $(1)/$(2).stamp: FORCE $(4) flow/tcl/$(3) flow/tcl/setup.tcl $$($(notdir $(1))_INPUTS)
-	@HSF_STAMP_SETTINGS="$$(HSF_LEFS) $$(HSF_LIBS) $$(HSF_SDC) $$(HSF_DENSITY) $$(HSF_SYNC_FIRST) $$(HSF_CORNERS) $$(HSF_CLOCKS_BUILT) $$(HSF_HOLD_MARGIN) $$(HSF_LAYER_ADJUSTMENT) $$(HSF_MAX_WIRE_UM) $$(HSF_SKIP_PIN_ACCESS)$$(if $$(HSF_GATES_AT_PINS), gates $$(HSF_GATES_AT_PINS))$$(if $$(HSF_UPPER_ADJUSTMENT), upper $$(HSF_UPPER_ADJUSTMENT))$$(if $$(HSF_EXTRACT), extract)" flow/hash.sh $$@ $$(filter-out FORCE,$$^)
+	@HSF_STAMP_SETTINGS="$$(HSF_LEFS) $$(HSF_LIBS) $$(HSF_SDC) $$(HSF_DENSITY) $$(HSF_SYNC_FIRST) $$(HSF_CORNERS) $$(HSF_CLOCKS_BUILT) $$(HSF_HOLD_MARGIN) $$(HSF_LAYER_ADJUSTMENT) $$(HSF_MAX_WIRE_UM) $$(HSF_SKIP_PIN_ACCESS)$$(if $$(HSF_GATES_AT_PINS), gates $$(HSF_GATES_AT_PINS))$$(if $$(HSF_UPPER_ADJUSTMENT), upper $$(HSF_UPPER_ADJUSTMENT))$$(if $$(HSF_EXTRACT), extract)$$(if $$(HSF_SHORTEN_CHAIN), shorten)$$(if $$(HSF_THIN_HOLD), thin)" flow/hash.sh $$@ $$(filter-out FORCE,$$^)
 
 $(or $(5),$(1)/$(2).odb): $(1)/$(2).stamp
 	@echo "flow: $(notdir $(1)) $(2)"
@@ -70,12 +70,12 @@ endef
 # own stage that may stop for another try: as openroad_stage, run again up to four times while its log asks for it
 define openroad_retry_stage
 $(1)/$(2).stamp: FORCE $(4) flow/tcl/$(3) flow/tcl/setup.tcl $$($(notdir $(1))_INPUTS)
-	@HSF_STAMP_SETTINGS="$$(HSF_LEFS) $$(HSF_LIBS) $$(HSF_SDC) $$(HSF_DENSITY) $$(HSF_SYNC_FIRST) $$(HSF_CORNERS) $$(HSF_CLOCKS_BUILT) $$(HSF_HOLD_MARGIN) $$(HSF_LAYER_ADJUSTMENT) $$(HSF_MAX_WIRE_UM) $$(HSF_SKIP_PIN_ACCESS)$$(if $$(HSF_GATES_AT_PINS), gates $$(HSF_GATES_AT_PINS))$$(if $$(HSF_UPPER_ADJUSTMENT), upper $$(HSF_UPPER_ADJUSTMENT))$$(if $$(HSF_EXTRACT), extract)" flow/hash.sh $$@ $$(filter-out FORCE,$$^)
+	@HSF_STAMP_SETTINGS="$$(HSF_LEFS) $$(HSF_LIBS) $$(HSF_SDC) $$(HSF_DENSITY) $$(HSF_SYNC_FIRST) $$(HSF_CORNERS) $$(HSF_CLOCKS_BUILT) $$(HSF_HOLD_MARGIN) $$(HSF_LAYER_ADJUSTMENT) $$(HSF_MAX_WIRE_UM) $$(HSF_SKIP_PIN_ACCESS)$$(if $$(HSF_GATES_AT_PINS), gates $$(HSF_GATES_AT_PINS))$$(if $$(HSF_UPPER_ADJUSTMENT), upper $$(HSF_UPPER_ADJUSTMENT))$$(if $$(HSF_EXTRACT), extract)$$(if $$(HSF_SHORTEN_CHAIN), shorten)$$(if $$(HSF_THIN_HOLD), thin)" flow/hash.sh $$@ $$(filter-out FORCE,$$^)
 
 $(1)/$(2).odb: $(1)/$(2).stamp
 	@echo "flow: $(notdir $(1)) $(2)"
 	@mkdir -p $(1)/logs $(1)/reports
-	@rm -f $(1)/reports/eco_access_nets.txt
+	@rm -f $(1)/reports/$(2)_access_nets.txt
 	@for try in 1 2 3 4; do \
 	  echo "flow: $(notdir $(1)) $(2), try $$$$try"; \
 	  if HSF_IN=$(4) HSF_OUT=$$@ HSF_REPORTS=$(1)/reports $(OPENROAD) -threads $(HSF_THREADS) -no_init -exit flow/tcl/$(3) \
@@ -113,7 +113,7 @@ $(BANK)/7_place.stamp: flow/tcl/scan_stitch.tcl
 $(BANK)/%: export HSF_ROUTING_TOP = M6
 $(BANK)/%: export HSF_HOLD_MARGIN = 10
 $(BANK)/%: export HSF_LAYER_ADJUSTMENT = 0.25
-BANK_LATE := 10_cts 11_grt 12_route 12_extract 13_eco 14_fill
+BANK_LATE := 10_cts 11_grt 12_route 12_extract 13_eco 13_extract 13_eco2 13_extract2 13_eco3 14_fill
 $(foreach stage,$(BANK_LATE),$(eval $(BANK)/$(stage).stamp $(BANK)/$(stage).odb: private export HSF_CORNERS = SS FF))
 $(foreach stage,$(filter-out 10_cts,$(BANK_LATE)),$(eval $(BANK)/$(stage).stamp $(BANK)/$(stage).odb: private export HSF_CLOCKS_BUILT = 1))
 $(eval $(call openroad_stage,$(BANK),10_cts,cts.tcl,$(BANK)/8_resize.odb))
@@ -124,7 +124,22 @@ $(eval $(call openroad_stage,$(BANK),12_extract,extract.tcl,$(BANK)/12_route.odb
 $(eval $(call openroad_retry_stage,$(BANK),13_eco,eco.tcl,$(BANK)/12_route.odb))
 $(BANK)/13_eco.stamp: $(BANK)/12_route.spef
 $(BANK)/13_eco.stamp $(BANK)/13_eco.odb: private export HSF_SPEF = $(BANK)/12_route.spef
-$(eval $(call openroad_stage,$(BANK),14_fill,fill.tcl,$(BANK)/13_eco.odb))
+# a second round on the first round's routed database and its own extraction
+$(eval $(call openroad_stage,$(BANK),13_extract,extract.tcl,$(BANK)/13_eco.odb,$(BANK)/13_eco.spef))
+$(eval $(call openroad_retry_stage,$(BANK),13_eco2,eco.tcl,$(BANK)/13_eco.odb))
+$(BANK)/13_eco2.stamp: $(BANK)/13_eco.spef
+$(foreach stage,13_eco 13_eco2,$(eval $(BANK)/$(stage).stamp: flow/tcl/clock_skew.tcl))
+$(BANK)/13_eco2.stamp $(BANK)/13_eco2.odb: private export HSF_SPEF = $(BANK)/13_eco.spef
+$(BANK)/13_eco2.stamp $(BANK)/13_eco2.odb: private export HSF_ECO_ROUND = 2
+$(BANK)/13_eco2.stamp $(BANK)/13_eco2.odb: private export HSF_SHORTEN_CHAIN = 1
+# a third round, with the hold buffers on paths that miss setup thinned as in the top
+$(eval $(call openroad_stage,$(BANK),13_extract2,extract.tcl,$(BANK)/13_eco2.odb,$(BANK)/13_eco2.spef))
+$(eval $(call openroad_retry_stage,$(BANK),13_eco3,eco.tcl,$(BANK)/13_eco2.odb))
+$(BANK)/13_eco3.stamp: $(BANK)/13_eco2.spef flow/tcl/clock_skew.tcl flow/tcl/hold_thin.tcl
+$(BANK)/13_eco3.stamp $(BANK)/13_eco3.odb: private export HSF_SPEF = $(BANK)/13_eco2.spef
+$(BANK)/13_eco3.stamp $(BANK)/13_eco3.odb: private export HSF_ECO_ROUND = 3
+$(BANK)/13_eco3.stamp $(BANK)/13_eco3.odb: private export HSF_THIN_HOLD = 1
+$(eval $(call openroad_stage,$(BANK),14_fill,fill.tcl,$(BANK)/13_eco3.odb))
 $(foreach corner,SS FF,$(eval $(call openroad_stage,$(BANK),route_report_$(corner),report.tcl,$(BANK)/14_fill.odb,$(BANK)/reports/routed_$(corner).rpt)))
 $(foreach corner,SS FF,$(eval $(BANK)/route_report_$(corner).stamp $(BANK)/reports/routed_$(corner).rpt: private export HSF_CORNER = $(corner)))
 $(foreach corner,SS FF,$(eval $(BANK)/route_report_$(corner).stamp $(BANK)/reports/routed_$(corner).rpt: private export HSF_CLOCKS_BUILT = 1))
@@ -132,7 +147,7 @@ $(foreach corner,SS FF,$(eval $(BANK)/route_report_$(corner).stamp $(BANK)/repor
 $(eval $(call klayout_gds,$(BANK),hsf_bank,$(PLATFORM_DIR)/lef/fakeram_256x128.lef,$(STDCELL_GDS)))
 
 # The routed ECO stage is in both chains (bank-eco, top-eco build it alone).
-bank-eco: $(BANK)/13_eco.odb
+bank-eco: $(BANK)/13_eco3.odb
 
 bank-route: $(BANK)/14_fill.odb $(BANK)/reports/routed_SS.rpt $(BANK)/reports/routed_FF.rpt
 bank-gds: $(BANK)/hsf_bank.gds
@@ -187,12 +202,12 @@ $(TOP)/7_place.stamp: flow/tcl/scan_stitch.tcl
 $(TOP)/%: export HSF_ROUTING_TOP = M7
 $(TOP)/%: export HSF_HOLD_MARGIN = 10
 $(TOP)/%: export HSF_LAYER_ADJUSTMENT = 0.25
-TOP_LATE := 10_cts 10_balance 11_grt 12_route 12_extract 13_eco 14_fill
+TOP_LATE := 10_cts 10_balance 11_grt 12_route 12_extract 13_eco 13_extract 13_eco2 14_fill
 
 # The top's own settings go on its stage targets alone, since make passes a pattern's settings on to the bank
 # targets that it builds for the top, and every bank stage would then run again with them.
 TOP_TARGETS := $(foreach stage,2_floorplan 3_scan 4_pins 5_taps 6_pdn 7_place 8_resize 9_report $(TOP_LATE) route_report_SS route_report_FF,$(TOP)/$(stage).stamp $(TOP)/$(stage).odb) \
-  $(TOP)/reports/placed.rpt $(TOP)/reports/routed_SS.rpt $(TOP)/reports/routed_FF.rpt $(TOP)/12_route.spef
+  $(TOP)/reports/placed.rpt $(TOP)/reports/routed_SS.rpt $(TOP)/reports/routed_FF.rpt $(TOP)/12_route.spef $(TOP)/13_eco.spef
 # Unbuffered wire at most 60 um: at 100 um the top's routed setup was -131.7 ps (-30.7 ns) on top-route-4, and at 60
 # (top-route-5, a probe on the same netlist) -105.1 ps (-15.6 ns).
 $(foreach target,$(TOP_TARGETS),$(eval $(target): private export HSF_MAX_WIRE_UM = 60))
@@ -212,7 +227,15 @@ $(eval $(call openroad_stage,$(TOP),12_extract,extract.tcl,$(TOP)/12_route.odb,$
 $(eval $(call openroad_retry_stage,$(TOP),13_eco,eco.tcl,$(TOP)/12_route.odb))
 $(TOP)/13_eco.stamp: $(TOP)/12_route.spef
 $(TOP)/13_eco.stamp $(TOP)/13_eco.odb: private export HSF_SPEF = $(TOP)/12_route.spef
-$(eval $(call openroad_stage,$(TOP),14_fill,fill.tcl,$(TOP)/13_eco.odb))
+$(eval $(call openroad_stage,$(TOP),13_extract,extract.tcl,$(TOP)/13_eco.odb,$(TOP)/13_eco.spef))
+$(eval $(call openroad_retry_stage,$(TOP),13_eco2,eco.tcl,$(TOP)/13_eco.odb))
+$(TOP)/13_eco2.stamp: $(TOP)/13_eco.spef
+$(foreach stage,10_balance 13_eco 13_eco2,$(eval $(TOP)/$(stage).stamp: flow/tcl/clock_skew.tcl))
+$(TOP)/13_eco2.stamp $(TOP)/13_eco2.odb: private export HSF_SPEF = $(TOP)/13_eco.spef
+$(TOP)/13_eco2.stamp $(TOP)/13_eco2.odb: private export HSF_ECO_ROUND = 2
+$(TOP)/13_eco2.stamp $(TOP)/13_eco2.odb: private export HSF_THIN_HOLD = 1
+$(TOP)/13_eco2.stamp: flow/tcl/hold_thin.tcl
+$(eval $(call openroad_stage,$(TOP),14_fill,fill.tcl,$(TOP)/13_eco2.odb))
 $(foreach corner,SS FF,$(eval $(call openroad_stage,$(TOP),route_report_$(corner),report.tcl,$(TOP)/14_fill.odb,$(TOP)/reports/routed_$(corner).rpt)))
 $(foreach corner,SS FF,$(eval $(TOP)/route_report_$(corner).stamp $(TOP)/reports/routed_$(corner).rpt: private export HSF_CORNER = $(corner)))
 $(foreach corner,SS FF,$(eval $(TOP)/route_report_$(corner).stamp $(TOP)/reports/routed_$(corner).rpt: private export HSF_CLOCKS_BUILT = 1))
@@ -226,7 +249,7 @@ $(TOP)/power_sources.toml: $(TOP)/6_pdn.odb scripts/power_sources.tcl
 
 top-synth: $(TOP)/1_synth.v
 top-place: $(TOP)/reports/placed.rpt
-top-eco: $(TOP)/13_eco.odb
+top-eco: $(TOP)/13_eco2.odb
 
 top-route: $(TOP)/14_fill.odb $(TOP)/reports/routed_SS.rpt $(TOP)/reports/routed_FF.rpt
 top-gds: $(TOP)/hsf_top.gds $(TOP)/power_sources.toml

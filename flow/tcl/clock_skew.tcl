@@ -10,7 +10,7 @@
 # The test controls are left out, since the functional modes hold them constant.
 proc port_registers {} {
   set names {}
-  set controls [get_ports {scan_en test_mode}]
+  set controls [get_ports -quiet {scan_en test_mode}]
   set_case_analysis 0 $controls
   set inputs [lmap port [all_inputs -no_clocks] {expr {[string match scan_* [get_full_name $port]] || [get_full_name $port] eq "test_mode" ? [continue] : $port}}]
   foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
@@ -77,9 +77,6 @@ proc undo_port_delay {} {
 }
 
 proc delay_late_registers {banks prefix} {
-  set block [ord::get_db_block]
-  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
   set step_ps 25.0
   set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
   set late {}
@@ -112,20 +109,7 @@ proc delay_late_registers {banks prefix} {
         set room [expr {min($room, [get_property $pin slack_max])}]
       }
     }
-    # count the delay that an earlier round gave the register
-    set existing 0
-    set net [$clock_pin getNet]
-    while {1} {
-      set driver ""
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        }
-      }
-      if {$driver eq "" || ![string match clock_skew* [$driver getName]]} break
-      incr existing
-      set net [[$driver findITerm A] getNet]
-    }
+    set existing [delay_chain_length $clock_pin]
     set count [expr {int(ceil((10.0 - $slack) / $step_ps))}]
     if {$count * $step_ps > $room - 30.0 || ($existing + $count) * $step_ps > 100.0} {
       incr skipped
@@ -133,6 +117,16 @@ proc delay_late_registers {banks prefix} {
     }
     dict lappend groups [list [[$clock_pin getNet] getName] $count] $clock_pin
   }
+  lassign [insert_delay_chains $groups $prefix] delayed chains
+  return [list $delayed $chains $skipped]
+}
+
+# Put a chain of small buffers between a leaf net and the clock pins of each group, {{leaf net, buffer count} pins},
+# placed at the pins' median. Return the registers and the chains.
+proc insert_delay_chains {groups prefix} {
+  set block [ord::get_db_block]
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
   set delayed 0
   set chains 0
   foreach key [dict keys $groups] {
@@ -158,5 +152,138 @@ proc delay_late_registers {banks prefix} {
     incr delayed [llength $pins]
     incr chains
   }
+  return [list $delayed $chains]
+}
+
+# The number of chain buffers that an earlier round put ahead of a register's clock pin.
+proc delay_chain_length {clock_pin} {
+  set existing 0
+  set net [$clock_pin getNet]
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clock_skew* [$driver getName]]} break
+    incr existing
+    set net [[$driver findITerm A] getNet]
+  }
+  return $existing
+}
+
+# Clock any register that misses setup a little later where the hold slack at its input and the setup slack at its
+# output leave room, port registers too as long as their clock stays inside sign-off's port skew bound (bound_ps)
+# at each corner that the session loads, less 5 ps. A chain buffer takes about 25 ps at SS and 18 ps at FF. A
+# register gets the buffers that bring it to 10 ps of slack, or as many as fit, and its output keeps 15 ps.
+proc delay_setup_registers {prefix bound_ps} {
+  set step_ps 25.0
+  set corner_step [dict create SS 25.0 TT 21.0 FF 18.0]
+  set rows {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [$path pin]
+    if {[$pin is_top_level_port]} continue
+    lappend rows [list [$pin instance] $pin [expr {[$path slack] * 1e12}]]
+  }
+  lassign [::clock_arrival::measure clk] clock_name arrivals means
+  set ports [port_registers]
+  set groups {}
+  set skipped 0
+  foreach row $rows {
+    lassign $row register data_pin slack
+    set name [get_full_name $register]
+    set clock_pin [$register find_pin CLK]
+    if {$clock_pin in {NULL {}} || ![dict exists $arrivals $clock_pin]} continue
+    set db_pin [sta::sta_to_db_pin $clock_pin]
+    if {[string match ICG* [[[$db_pin getInst] getMaster] getName]]} continue
+    set room_out 1e9
+    foreach output {Q QN} {
+      set pin [$register find_pin $output]
+      if {$pin ni {NULL {}}} {
+        set room_out [expr {min($room_out, [get_property $pin slack_max])}]
+      }
+    }
+    set hold {}
+    foreach corner [dict keys $means] {
+      set path [lindex [find_timing_paths -path_delay min -to $data_pin -corner $corner -group_path_count 1] 0]
+      dict set hold $corner [expr {$path eq "" ? 1e9 : [$path slack] * 1e12}]
+    }
+    set existing [delay_chain_length $db_pin]
+    set chosen 0
+    for {set count [expr {int(ceil((10.0 - $slack) / $step_ps))}]} {$count > 0} {incr count -1} {
+      set fits [expr {$count * $step_ps <= $room_out - 15.0 && ($existing + $count) * $step_ps <= 100.0}]
+      dict for {corner arrival} [dict get $arrivals $clock_pin] {
+        set step [expr {[dict exists $corner_step $corner] ? [dict get $corner_step $corner] : $step_ps}]
+        if {$count * $step > [dict get $hold $corner] - 5.0} {
+          set fits 0
+        }
+        if {[dict exists $ports $name] && abs(($arrival - [dict get $means $corner]) * 1e12 + $count * $step) > $bound_ps - 5.0} {
+          set fits 0
+        }
+      }
+      if {$fits} {
+        set chosen $count
+        break
+      }
+    }
+    if {!$chosen} {
+      incr skipped
+      continue
+    }
+    dict lappend groups [list [[$db_pin getNet] getName] $chosen] $db_pin
+  }
+  lassign [insert_delay_chains $groups $prefix] delayed chains
   return [list $delayed $chains $skipped]
+}
+
+# Shorten the tree builder's chain of delay buffers ahead of the root of the register tree (clkbuf_regs_0_*): keep
+# two thirds of them, and make them and the root RVT, whose delay falls more from SS to FF. On the bank of
+# bank-eco-5 the chain held six LVT buffers (138 ps at SS, 93 at FF), so that the registers on that tree were 4 ps
+# before the mean at SS and 14 ps after it at FF, and the input ports' hold at FF and setup at SS left no window
+# between them. In sta on sign-off's wires, four RVT buffers and an RVT root put that tree 6.6 ps earlier at SS and
+# 17.3 ps earlier at FF: the inputs' hold misses were gone, the worst setup stayed at -18.5 ps, and the new hold misses
+# (SRAM addresses, scan inputs, to -10.2 ps) had setup room. Four RVT buffers alone took 12.7 ps off at SS, which
+# the inputs' setup and the top's paths into the bank would have lost. Return the net that feeds the root now.
+proc shorten_register_chain {} {
+  set block [ord::get_db_block]
+  set root ""
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_regs_0_* [$inst getName]]} {
+      set root $inst
+    }
+  }
+  if {$root eq ""} {
+    error "shorten_register_chain: no register tree root"
+  }
+  set chain {}
+  set net [[$root findITerm A] getNet]
+  while {1} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![string match delaybuf_* [$driver getName]] || [llength [$net getITerms]] != 2} break
+    set chain [linsert $chain 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+  set count [llength $chain]
+  set keep [expr {int(round($count * 2.0 / 3.0))}]
+  if {$keep < 1 || $keep == $count} {
+    error "shorten_register_chain: a chain of $count delay buffers ahead of [$root getName]"
+  }
+  set feed [[[lindex $chain [expr {$keep - 1}]] findITerm Y] getNet]
+  foreach inst [lrange $chain $keep end] {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  [$root findITerm A] connect $feed
+  foreach inst [concat [lrange $chain 0 [expr {$keep - 1}]] [list $root]] {
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_R]]
+  }
+  puts "skew: [$root getName] now RVT and behind $keep RVT delay buffers, was $count"
+  return [$feed getName]
 }

@@ -1,16 +1,33 @@
 # Timing repair on the routed database
 
+# Read the constraints only once the extracted wires are in, since the port budgets take their reference register
+# from the clock arrivals, as sign-off does on its own extraction. Read before the wires, they took another register
+# on the bank of bank-eco-5, whose hold at FF then read -4.2 ps where sign-off read -11.2 ps.
+set sdc_files $::env(HSF_SDC)
+set ::env(HSF_SDC) {}
 source flow/tcl/setup.tcl
-set_propagated_clock [all_clocks]
 set top $::env(HSF_ROUTING_TOP)
 set_routing_layers -signal M2-$top -clock M4-$top
 set block [ord::get_db_block]
+# The first round repairs the detailed route's database, each later one the round before's, each on its own extraction.
+set round [expr {[info exists ::env(HSF_ECO_ROUND)] ? $::env(HSF_ECO_ROUND) : 1}]
+set stage [file rootname [file tail $::env(HSF_OUT)]]
 
 # Time every corner on the wires that the extraction stage wrote. Extracting in this session made the router take
 # every net for a new one, and its detailed route restarted from 652,415 markers.
 foreach corner $corners {
   read_spef -corner $corner $::env(HSF_SPEF)
 }
+# Shorten the register tree's delay chain first where the level asks for it, so that the port budgets take their
+# reference register from the new tree, as sign-off will.
+source flow/tcl/clock_skew.tcl
+set chain_nets {}
+if {$round == 2 && [info exists ::env(HSF_SHORTEN_CHAIN)]} {
+  lappend chain_nets [shorten_register_chain]
+}
+set ::env(HSF_SDC) $sdc_files
+read_constraints
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -59,11 +76,28 @@ foreach inst [$block getInsts] {
 # reaches late later again, as the balance on global routes does, now on the extracted wires.
 set banks [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "hsf_bank" ? $inst : [continue]}}]
 set skew_nets {}
-if {[llength $banks]} {
-  source flow/tcl/clock_skew.tcl
+if {[llength $banks] && $round == 1} {
   set skew_nets [undo_port_delay]
-  lassign [delay_late_registers $banks clock_skew_eco] delayed chains skipped
+}
+if {[llength $banks]} {
+  lassign [delay_late_registers $banks clock_skew_${stage}] delayed chains skipped
   puts "eco: $delayed registers that bank outputs reach late clocked later on $chains chains, $skipped left for want of room"
+}
+# From the second round on where the level asks for it, take out the hold buffers on paths that miss setup where the
+# hold checks behind them keep 5 ps. In sta on the wires of top-signoff-9 this took five of the six such buffers out,
+# and the acknowledge pwr_ack[0] into sequencer 0's pwr_req went from -25.8 ps to met, hold staying at +3.2 ps.
+set thin_nets {}
+if {$round >= 2 && [info exists ::env(HSF_THIN_HOLD)]} {
+  source flow/tcl/hold_thin.tcl
+  set thin_nets [thin_hold_buffers $corners 5.0]
+}
+# From the second round on, at either level, clock the registers that still miss setup later where their input's hold
+# and their output's setup leave room, port registers within sign-off's port skew bound, 5% of the period.
+# On the bank of bank-eco-5 the worst misses were port registers 14 ps before the mean, with 20 to 56 ps of hold slack.
+if {$round >= 2} {
+  set bound_ps [expr {0.05 * [get_property [get_clocks clk] period]}]
+  lassign [delay_setup_registers clock_skew_${stage}_setup $bound_ps] delayed chains skipped
+  puts "eco: $delayed registers that miss setup clocked later on $chains chains, $skipped left for want of room"
 }
 
 # Repair slew, setup and hold on the extracted wires, and legalise the new cells. Hold keeps a 5 ps margin for the
@@ -143,14 +177,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $neighbours nets on cells beside a changed one"
-foreach name $skew_nets {
+foreach name [concat $skew_nets $chain_nets $thin_nets] {
   dict set touched $name [$block findNet $name]
 }
 
 # Route again the signal nets of the markers that the detailed route stage left, if any. On the top of top-route-6
 # it ended with 6 markers, shorts and spacing on M6 beside the supply straps in one 5 um spot.
 set route_markers $::env(HSF_REPORTS)/route_drc.rpt
-if {[file exists $route_markers]} {
+if {$round == 1 && [file exists $route_markers]} {
   set marked 0
   foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} [exec cat $route_markers]] {
     foreach {match name} [regexp -all -inline {net:(\S+)} $names] {
@@ -169,11 +203,11 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(HSF_REPORTS)/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::env(HSF_REPORTS)/congestion_${stage}.rpt
 
 # Route the nets that an earlier try of this stage found with a pin without an access point (DRT-1231) again as
 # well; routed from scratch, they found one. A second route in the same session as the failed one left 3,109 markers that it never cleared.
-set access_file $::env(HSF_REPORTS)/eco_access_nets.txt
+set access_file $::env(HSF_REPORTS)/${stage}_access_nets.txt
 if {[file exists $access_file]} {
   foreach name [split [string trim [exec cat $access_file]] "\n"] {
     set net [$block findNet $name]
@@ -187,7 +221,7 @@ if {[file exists $access_file]} {
 # Join new cells to the supplies, and route the changed nets. On a pin without access, note its net and stop, so
 # that the next try removes that net's wires before it routes.
 global_connect
-set route [list detailed_route -output_drc $::env(HSF_REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+set route [list detailed_route -output_drc $::env(HSF_REPORTS)/${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
 if {[catch {tee -variable route_log $route} message]} {
   if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $route_log -> cell_name pin_name]} {
     error "eco: detailed route stopped: $message"
@@ -199,10 +233,10 @@ if {[catch {tee -variable route_log $route} message]} {
   error "eco: $cell_name/$pin_name has no access point; [$net getName] is noted, run the stage again"
 }
 set markers 0
-if {[file exists $::env(HSF_REPORTS)/eco_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type:} [exec cat $::env(HSF_REPORTS)/eco_drc.rpt]]
+if {[file exists $::env(HSF_REPORTS)/${stage}_drc.rpt]} {
+  set markers [regexp -all -line {^\s*violation type:} [exec cat $::env(HSF_REPORTS)/${stage}_drc.rpt]]
 }
 puts "eco: $markers markers left"
-check_antennas -report_file $::env(HSF_REPORTS)/eco_antennas.rpt
+check_antennas -report_file $::env(HSF_REPORTS)/${stage}_antennas.rpt
 
 write_db $::env(HSF_OUT)

@@ -1,9 +1,17 @@
 # Timing and area at one corner
 
+# Once the tree is built, read the constraints after the wires, since the port budgets take their reference register
+# from the clock arrivals, as sign-off does on its own extraction.
+set sdc_files $::env(HSF_SDC)
+if {[info exists ::env(HSF_CLOCKS_BUILT)]} {
+  set ::env(HSF_SDC) {}
+}
 source flow/tcl/setup.tcl
 if {[info exists ::env(HSF_CLOCKS_BUILT)]} {
-  set_propagated_clock [all_clocks]
   read_extracted_parasitics [file rootname $::env(HSF_OUT)].spef
+  set ::env(HSF_SDC) $sdc_files
+  read_constraints
+  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
 }
