@@ -36,3 +36,9 @@ top-eco-8,hsf_top,routed ECO,-17.4,-95,1.2,0,0,3866,29113,top_route_7.rst
 top-signoff-8,hsf_top,sign-off (stopped before DRC),-25.7,-114,3.6,0,not run,3866,29113,top_route_7.rst
 top-eco-9,hsf_top,routed ECO,-19.6,-128,3.2,0,0,3865,29100,top_route_7.rst
 top-signoff-9,hsf_top,sign-off,-26.1,-147,3.2,0,0,3865,29100,top_route_7.rst
+bank-eco-6,hsf_bank,routed ECO (second round),-24.9,-72.6,-5.4,0,0,5895,41255,eco_rounds.rst
+bank-eco-7,hsf_bank,routed ECO (third round),-4.1,-9.4,-5.1,0,0,5896,41262,eco_rounds.rst
+top-eco-10,hsf_top,routed ECO (second round),-12.9,-73.6,4.2,0,0,3867,29115,eco_rounds.rst
+bank-signoff-7,hsf_bank,sign-off,-4.1,-9.4,-5.1,0,0,5896,41262,eco_rounds.rst
+top-signoff-10,hsf_top,sign-off (not used: no bank run and the old abstract),-12.9,-73.1,4.2,0,0,3867,29115,eco_rounds.rst
+top-signoff-11,hsf_top,sign-off,-12.9,-73.1,4.2,0,0,3867,29115,eco_rounds.rst

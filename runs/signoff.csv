@@ -7,18 +7,18 @@ hsf_bank,bench_rebuild_loaded_cycles,2741
 hsf_bank,bench_updates_per_cycle,0.5
 hsf_bank,bench_workload_peak_end_ns,8606
 hsf_bank,bench_workload_peak_start_ns,7631
-hsf_bank,cell_area_um2,5872.98
+hsf_bank,cell_area_um2,5895.67
 hsf_bank,core_area_um2,20701.3
 hsf_bank,die_area_um2,21349.8
 hsf_bank,excepted_endpoints,0
 hsf_bank,exceptions,2
-hsf_bank,hold_slack_ns,-0.011199
+hsf_bank,hold_slack_ns,-0.005111
 hsf_bank,period_ns,0.888
-hsf_bank,power_mw,49.1086
-hsf_bank,setup_slack_ns,-0.01475
+hsf_bank,power_mw,49.1122
+hsf_bank,setup_slack_ns,-0.004105
 hsf_bank,synth_cells,33171
 hsf_bank,timed_endpoints,24730
-hsf_bank,wire_length_um,367351
+hsf_bank,wire_length_um,367839
 hsf_top,bench_dual_lookup_latency_cycles,10
 hsf_top,bench_lookup_latency_cycles,6
 hsf_top,bench_lookups_per_cycle,1
@@ -27,16 +27,16 @@ hsf_top,bench_rebuild_loaded_cycles,2741
 hsf_top,bench_updates_per_cycle,0.5
 hsf_top,bench_workload_peak_end_ns,8606
 hsf_top,bench_workload_peak_start_ns,7631
-hsf_top,cell_area_um2,3864.57
+hsf_top,cell_area_um2,3866.65
 hsf_top,core_area_um2,108877
 hsf_top,die_area_um2,111048
 hsf_top,excepted_endpoints,483
 hsf_top,exceptions,11
-hsf_top,hold_slack_ns,0.003152
+hsf_top,hold_slack_ns,0.004187
 hsf_top,max_delays_ns,0.888
 hsf_top,period_ns,0.888
-hsf_top,power_mw,223.179
-hsf_top,setup_slack_ns,-0.026087
+hsf_top,power_mw,223.202
+hsf_top,setup_slack_ns,-0.012909
 hsf_top,synth_cells,20072
 hsf_top,timed_endpoints,43984
-hsf_top,wire_length_um,436899
+hsf_top,wire_length_um,436908
