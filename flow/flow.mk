@@ -58,7 +58,7 @@ STDCELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(fla
 # own stage: $(1) level folder, $(2) stage, $(3) script, $(4) input, $(5) output (default the stage's database)
 define openroad_stage
 $(1)/$(2).stamp: FORCE $(4) flow/tcl/$(3) flow/tcl/setup.tcl $$($(notdir $(1))_INPUTS)
-	@HSF_STAMP_SETTINGS="$$(HSF_LEFS) $$(HSF_LIBS) $$(HSF_SDC) $$(HSF_DENSITY) $$(HSF_SYNC_FIRST) $$(HSF_CORNERS) $$(HSF_CLOCKS_BUILT) $$(HSF_HOLD_MARGIN) $$(HSF_LAYER_ADJUSTMENT) $$(HSF_MAX_WIRE_UM) $$(HSF_SKIP_PIN_ACCESS)$$(if $$(HSF_GATES_AT_PINS), gates $$(HSF_GATES_AT_PINS))$$(if $$(HSF_UPPER_ADJUSTMENT), upper $$(HSF_UPPER_ADJUSTMENT))$$(if $$(HSF_EXTRACT), extract)$$(if $$(HSF_SHORTEN_CHAIN), shorten)$$(if $$(HSF_THIN_HOLD), thin)$$(if $$(HSF_WIRE_SLACK_PS), wires $$(HSF_WIRE_SLACK_PS) $$(HSF_WIRE_MACRO_SLACK_PS) $$(HSF_WIRE_SLEW_PS) $$(HSF_WIRE_MIN_UM) $$(HSF_WIRE_SPACING_UM) $$(HSF_WIRE_BUFFER))" flow/hash.sh $$@ $$(filter-out FORCE,$$^)
+	@HSF_STAMP_SETTINGS="$$(HSF_LEFS) $$(HSF_LIBS) $$(HSF_SDC) $$(HSF_DENSITY) $$(HSF_SYNC_FIRST) $$(HSF_CORNERS) $$(HSF_CLOCKS_BUILT) $$(HSF_HOLD_MARGIN) $$(HSF_LAYER_ADJUSTMENT) $$(HSF_MAX_WIRE_UM) $$(HSF_SKIP_PIN_ACCESS)$$(if $$(HSF_GATES_AT_PINS), gates $$(HSF_GATES_AT_PINS))$$(if $$(HSF_UPPER_ADJUSTMENT), upper $$(HSF_UPPER_ADJUSTMENT))$$(if $$(HSF_EXTRACT), extract)$$(if $$(HSF_SHORTEN_CHAIN), shorten)$$(if $$(HSF_THIN_HOLD), thin)$$(if $$(HSF_WIRE_SLACK_PS), wires $$(HSF_WIRE_SLACK_PS) $$(HSF_WIRE_MACRO_SLACK_PS) $$(HSF_WIRE_SLEW_PS) $$(HSF_WIRE_MIN_UM) $$(HSF_WIRE_SPACING_UM) $$(HSF_WIRE_BUFFER))$$(if $$(HSF_FIX_HOLD_PS), fix $$(HSF_FIX_HOLD_PS) $$(HSF_FIX_SETUP_PS) $$(HSF_FIX_SETUP_GUARD_PS) $$(HSF_FIX_HOLD_BUFFERS))$$(if $$(HSF_SLEW_AGAIN), slew again)" flow/hash.sh $$@ $$(filter-out FORCE,$$^)
 
 $(or $(5),$(1)/$(2).odb): $(1)/$(2).stamp
 	@echo "flow: $(notdir $(1)) $(2)"
@@ -70,7 +70,7 @@ endef
 # own stage that may stop for another try: as openroad_stage, run again up to four times while its log asks for it
 define openroad_retry_stage
 $(1)/$(2).stamp: FORCE $(4) flow/tcl/$(3) flow/tcl/setup.tcl $$($(notdir $(1))_INPUTS)
-	@HSF_STAMP_SETTINGS="$$(HSF_LEFS) $$(HSF_LIBS) $$(HSF_SDC) $$(HSF_DENSITY) $$(HSF_SYNC_FIRST) $$(HSF_CORNERS) $$(HSF_CLOCKS_BUILT) $$(HSF_HOLD_MARGIN) $$(HSF_LAYER_ADJUSTMENT) $$(HSF_MAX_WIRE_UM) $$(HSF_SKIP_PIN_ACCESS)$$(if $$(HSF_GATES_AT_PINS), gates $$(HSF_GATES_AT_PINS))$$(if $$(HSF_UPPER_ADJUSTMENT), upper $$(HSF_UPPER_ADJUSTMENT))$$(if $$(HSF_EXTRACT), extract)$$(if $$(HSF_SHORTEN_CHAIN), shorten)$$(if $$(HSF_THIN_HOLD), thin)$$(if $$(HSF_WIRE_SLACK_PS), wires $$(HSF_WIRE_SLACK_PS) $$(HSF_WIRE_MACRO_SLACK_PS) $$(HSF_WIRE_SLEW_PS) $$(HSF_WIRE_MIN_UM) $$(HSF_WIRE_SPACING_UM) $$(HSF_WIRE_BUFFER))" flow/hash.sh $$@ $$(filter-out FORCE,$$^)
+	@HSF_STAMP_SETTINGS="$$(HSF_LEFS) $$(HSF_LIBS) $$(HSF_SDC) $$(HSF_DENSITY) $$(HSF_SYNC_FIRST) $$(HSF_CORNERS) $$(HSF_CLOCKS_BUILT) $$(HSF_HOLD_MARGIN) $$(HSF_LAYER_ADJUSTMENT) $$(HSF_MAX_WIRE_UM) $$(HSF_SKIP_PIN_ACCESS)$$(if $$(HSF_GATES_AT_PINS), gates $$(HSF_GATES_AT_PINS))$$(if $$(HSF_UPPER_ADJUSTMENT), upper $$(HSF_UPPER_ADJUSTMENT))$$(if $$(HSF_EXTRACT), extract)$$(if $$(HSF_SHORTEN_CHAIN), shorten)$$(if $$(HSF_THIN_HOLD), thin)$$(if $$(HSF_WIRE_SLACK_PS), wires $$(HSF_WIRE_SLACK_PS) $$(HSF_WIRE_MACRO_SLACK_PS) $$(HSF_WIRE_SLEW_PS) $$(HSF_WIRE_MIN_UM) $$(HSF_WIRE_SPACING_UM) $$(HSF_WIRE_BUFFER))$$(if $$(HSF_FIX_HOLD_PS), fix $$(HSF_FIX_HOLD_PS) $$(HSF_FIX_SETUP_PS) $$(HSF_FIX_SETUP_GUARD_PS) $$(HSF_FIX_HOLD_BUFFERS))$$(if $$(HSF_SLEW_AGAIN), slew again)" flow/hash.sh $$@ $$(filter-out FORCE,$$^)
 
 $(1)/$(2).odb: $(1)/$(2).stamp
 	@echo "flow: $(notdir $(1)) $(2)"
@@ -82,6 +82,17 @@ $(1)/$(2).odb: $(1)/$(2).stamp
 	    > $(1)/logs/$(2)_$$$$try.log 2>&1; then cp $(1)/logs/$(2)_$$$$try.log $(1)/logs/$(2).log; exit 0; fi; \
 	  grep -q "run the stage again" $(1)/logs/$(2)_$$$$try.log || { tail -30 $(1)/logs/$(2)_$$$$try.log; exit 1; }; \
 	done; echo "flow: $(2) asked for a fifth try"; exit 1
+endef
+
+# settings of the last ECO round, the fixes at the endpoints that the repairer leaves: $(1) level folder
+define fix_round
+$(1)/13_eco4.stamp $(1)/13_eco4.odb: private export HSF_ECO_ROUND = 4
+$(1)/13_eco4.stamp $(1)/13_eco4.odb: private export HSF_CORNERS = SS TT FF
+$(1)/13_eco4.stamp $(1)/13_eco4.odb: private export HSF_FIX_HOLD_PS = 3
+$(1)/13_eco4.stamp $(1)/13_eco4.odb: private export HSF_FIX_SETUP_PS = 2
+$(1)/13_eco4.stamp $(1)/13_eco4.odb: private export HSF_FIX_SETUP_GUARD_PS = 6
+$(1)/13_eco4.stamp $(1)/13_eco4.odb: private export HSF_FIX_HOLD_BUFFERS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L
+$(1)/13_eco4.stamp: flow/tcl/eco.tcl flow/tcl/clock_skew.tcl flow/tcl/hold_thin.tcl
 endef
 
 # bank
@@ -113,7 +124,7 @@ $(BANK)/7_place.stamp: flow/tcl/scan_stitch.tcl
 $(BANK)/%: export HSF_ROUTING_TOP = M6
 $(BANK)/%: export HSF_HOLD_MARGIN = 10
 $(BANK)/%: export HSF_LAYER_ADJUSTMENT = 0.25
-BANK_LATE := 10_cts 11_grt 12_route 12_extract 13_eco 13_extract 13_eco2 13_extract2 13_eco3 14_fill
+BANK_LATE := 10_cts 11_grt 12_route 12_extract 13_eco 13_extract 13_eco2 13_extract2 13_eco3 13_extract3 13_eco4 14_fill
 $(foreach stage,$(BANK_LATE),$(eval $(BANK)/$(stage).stamp $(BANK)/$(stage).odb: private export HSF_CORNERS = SS FF))
 $(foreach stage,$(filter-out 10_cts,$(BANK_LATE)),$(eval $(BANK)/$(stage).stamp $(BANK)/$(stage).odb: private export HSF_CLOCKS_BUILT = 1))
 $(eval $(call openroad_stage,$(BANK),10_cts,cts.tcl,$(BANK)/8_resize.odb))
@@ -139,7 +150,14 @@ $(BANK)/13_eco3.stamp: $(BANK)/13_eco2.spef flow/tcl/clock_skew.tcl flow/tcl/hol
 $(BANK)/13_eco3.stamp $(BANK)/13_eco3.odb: private export HSF_SPEF = $(BANK)/13_eco2.spef
 $(BANK)/13_eco3.stamp $(BANK)/13_eco3.odb: private export HSF_ECO_ROUND = 3
 $(BANK)/13_eco3.stamp $(BANK)/13_eco3.odb: private export HSF_THIN_HOLD = 1
-$(eval $(call openroad_stage,$(BANK),14_fill,fill.tcl,$(BANK)/13_eco3.odb))
+# A last round of fixes at the endpoints that the repairer leaves, timed at all three corners, since the repairer's
+# rounds load two and the typical corner's hold at the inputs was within 1 ps on the bank of bank-eco-7.
+$(eval $(call openroad_stage,$(BANK),13_extract3,extract.tcl,$(BANK)/13_eco3.odb,$(BANK)/13_eco3.spef))
+$(eval $(call openroad_retry_stage,$(BANK),13_eco4,eco_fix.tcl,$(BANK)/13_eco3.odb))
+$(BANK)/13_eco4.stamp: $(BANK)/13_eco3.spef
+$(BANK)/13_eco4.stamp $(BANK)/13_eco4.odb: private export HSF_SPEF = $(BANK)/13_eco3.spef
+$(eval $(call fix_round,$(BANK)))
+$(eval $(call openroad_stage,$(BANK),14_fill,fill.tcl,$(BANK)/13_eco4.odb))
 $(foreach corner,SS FF,$(eval $(call openroad_stage,$(BANK),route_report_$(corner),report.tcl,$(BANK)/14_fill.odb,$(BANK)/reports/routed_$(corner).rpt)))
 $(foreach corner,SS FF,$(eval $(BANK)/route_report_$(corner).stamp $(BANK)/reports/routed_$(corner).rpt: private export HSF_CORNER = $(corner)))
 $(foreach corner,SS FF,$(eval $(BANK)/route_report_$(corner).stamp $(BANK)/reports/routed_$(corner).rpt: private export HSF_CLOCKS_BUILT = 1))
@@ -147,7 +165,7 @@ $(foreach corner,SS FF,$(eval $(BANK)/route_report_$(corner).stamp $(BANK)/repor
 $(eval $(call klayout_gds,$(BANK),hsf_bank,$(PLATFORM_DIR)/lef/fakeram_256x128.lef,$(STDCELL_GDS)))
 
 # The routed ECO stage is in both chains (bank-eco, top-eco build it alone).
-bank-eco: $(BANK)/13_eco3.odb
+bank-eco: $(BANK)/13_eco4.odb
 
 bank-route: $(BANK)/14_fill.odb $(BANK)/reports/routed_SS.rpt $(BANK)/reports/routed_FF.rpt
 bank-gds: $(BANK)/hsf_bank.gds
@@ -202,7 +220,7 @@ $(TOP)/7_place.stamp: flow/tcl/scan_stitch.tcl
 $(TOP)/%: export HSF_ROUTING_TOP = M7
 $(TOP)/%: export HSF_HOLD_MARGIN = 10
 $(TOP)/%: export HSF_LAYER_ADJUSTMENT = 0.25
-TOP_LATE := 10_cts 10_balance 11_grt 12_route 12_extract 13_eco 13_extract 13_eco2 13_extract2 13_eco3 14_fill
+TOP_LATE := 10_cts 10_balance 11_grt 12_route 12_extract 13_eco 13_extract 13_eco2 13_extract2 13_eco3 13_eco4 14_fill
 
 # The top's own settings go on its stage targets alone, since make passes a pattern's settings on to the bank
 # targets that it builds for the top, and every bank stage would then run again with them.
@@ -214,6 +232,8 @@ TOP_TARGETS := $(foreach stage,2_floorplan 3_scan 4_pins 5_taps 6_pdn 7_place 8_
 $(foreach target,$(TOP_TARGETS),$(eval $(target): private export HSF_MAX_WIRE_UM = 60))
 $(foreach target,$(TOP_TARGETS),$(eval $(target): private export HSF_SKIP_PIN_ACCESS = 1))
 $(foreach target,$(TOP_TARGETS),$(eval $(target): private export HSF_GATES_AT_PINS = hsf_bank))
+# A second slew repair at the end of global routing, and a setup repair after it that removes no buffer.
+$(foreach target,$(TOP_TARGETS),$(eval $(target): private export HSF_SLEW_AGAIN = 1))
 $(foreach stage,$(TOP_LATE),$(eval $(TOP)/$(stage).stamp $(TOP)/$(stage).odb: private export HSF_CORNERS = SS FF))
 $(foreach stage,$(TOP_LATE),$(eval $(TOP)/$(stage).stamp: $(BANK_VIEWS)/hsf_bank_FF.lib))
 $(TOP)/10_cts.stamp $(TOP)/10_cts.odb: private export HSF_CLOCK_BALANCE = 1
@@ -252,7 +272,12 @@ $(TOP)/13_eco3.stamp $(TOP)/13_eco3.odb: private export HSF_WIRE_SLEW_PS = 150
 $(TOP)/13_eco3.stamp $(TOP)/13_eco3.odb: private export HSF_WIRE_MIN_UM = 20
 $(TOP)/13_eco3.stamp $(TOP)/13_eco3.odb: private export HSF_WIRE_SPACING_UM = 120
 $(TOP)/13_eco3.stamp $(TOP)/13_eco3.odb: private export HSF_WIRE_BUFFER = BUFx12f_ASAP7_75t_L
-$(eval $(call openroad_stage,$(TOP),14_fill,fill.tcl,$(TOP)/13_eco2.odb))
+# The last round of fixes at the endpoints that the repairer leaves, as in the bank, at all three corners.
+$(eval $(call openroad_retry_stage,$(TOP),13_eco4,eco_fix.tcl,$(TOP)/13_eco2.odb))
+$(TOP)/13_eco4.stamp: $(TOP)/13_eco2.spef $(BANK_VIEWS)/hsf_bank_TT.lib
+$(TOP)/13_eco4.stamp $(TOP)/13_eco4.odb: private export HSF_SPEF = $(TOP)/13_eco2.spef
+$(eval $(call fix_round,$(TOP)))
+$(eval $(call openroad_stage,$(TOP),14_fill,fill.tcl,$(TOP)/13_eco4.odb))
 $(foreach corner,SS FF,$(eval $(call openroad_stage,$(TOP),route_report_$(corner),report.tcl,$(TOP)/14_fill.odb,$(TOP)/reports/routed_$(corner).rpt)))
 $(foreach corner,SS FF,$(eval $(TOP)/route_report_$(corner).stamp $(TOP)/reports/routed_$(corner).rpt: private export HSF_CORNER = $(corner)))
 $(foreach corner,SS FF,$(eval $(TOP)/route_report_$(corner).stamp $(TOP)/reports/routed_$(corner).rpt: private export HSF_CLOCKS_BUILT = 1))
@@ -266,7 +291,7 @@ $(TOP)/power_sources.toml: $(TOP)/6_pdn.odb scripts/power_sources.tcl
 
 top-synth: $(TOP)/1_synth.v
 top-place: $(TOP)/reports/placed.rpt
-top-eco: $(TOP)/13_eco2.odb
+top-eco: $(TOP)/13_eco4.odb
 top-eco-wires: $(TOP)/13_eco3.odb
 
 top-route: $(TOP)/14_fill.odb $(TOP)/reports/routed_SS.rpt $(TOP)/reports/routed_FF.rpt

@@ -40,6 +40,9 @@ bank-eco-6,hsf_bank,routed ECO (second round),-24.9,-72.6,-5.4,0,0,5895,41255,ec
 bank-eco-7,hsf_bank,routed ECO (third round),-4.1,-9.4,-5.1,0,0,5896,41262,eco_rounds.rst
 top-eco-10,hsf_top,routed ECO (second round),-12.9,-73.6,4.2,0,0,3867,29115,eco_rounds.rst
 bank-signoff-7,hsf_bank,sign-off,-4.1,-9.4,-5.1,0,0,5896,41262,eco_rounds.rst
+bank-eco-8,hsf_bank,routed ECO (fix round),0.2,0,2.8,0,0,5896,41262,bank_eco_8.rst
+bank-signoff-8,hsf_bank,sign-off (FAIL only on a pending row with nothing under it),0.2,0,2.8,0,0,5896,41262,bank_eco_8.rst
+bank-signoff-9,hsf_bank,sign-off (SIGNOFF PASS),0.2,0,2.8,0,0,5896,41262,bank_eco_8.rst
 top-signoff-10,hsf_top,sign-off (not used: no bank run and the old abstract),-12.9,-73.1,4.2,0,0,3867,29115,eco_rounds.rst
 top-signoff-11,hsf_top,sign-off,-12.9,-73.1,4.2,0,0,3867,29115,eco_rounds.rst
 top-eco-11,hsf_top,routed ECO probe (third round; not used),-36.7,-574.7,5.0,0,0,3896,29236,top_eco_12.rst

@@ -7,18 +7,18 @@ hsf_bank,bench_rebuild_loaded_cycles,2741
 hsf_bank,bench_updates_per_cycle,0.5
 hsf_bank,bench_workload_peak_end_ns,8606
 hsf_bank,bench_workload_peak_start_ns,7631
-hsf_bank,cell_area_um2,5895.67
+hsf_bank,cell_area_um2,5896.28
 hsf_bank,core_area_um2,20701.3
 hsf_bank,die_area_um2,21349.8
 hsf_bank,excepted_endpoints,0
 hsf_bank,exceptions,2
-hsf_bank,hold_slack_ns,-0.005111
+hsf_bank,hold_slack_ns,0.00277
 hsf_bank,period_ns,0.888
-hsf_bank,power_mw,49.1122
-hsf_bank,setup_slack_ns,-0.004105
+hsf_bank,power_mw,49.1165
+hsf_bank,setup_slack_ns,0.000177
 hsf_bank,synth_cells,33171
 hsf_bank,timed_endpoints,24730
-hsf_bank,wire_length_um,367839
+hsf_bank,wire_length_um,367929
 hsf_top,bench_dual_lookup_latency_cycles,10
 hsf_top,bench_lookup_latency_cycles,6
 hsf_top,bench_lookups_per_cycle,1

@@ -31,37 +31,51 @@ proc reroute {report} {
   }
 }
 
+# After a repair: legalise the new and resized cells, route the touched nets, and time on the new routes.
+proc settle {report} {
+  global_route -start_incremental
+  detailed_placement
+  reroute $report
+  estimate_parasitics -global_routing
+}
+
 # Repair slew and capacitance, at the top with a cap on unbuffered wire, then setup and hold, on the global routes.
 # Free the clock multiplexers and gates first, since electrical repair cannot buffer a net with a dont_touch load (RSZ-3006).
 set wire_limit [expr {[info exists ::env(HSF_MAX_WIRE_UM)] ? [list -max_wire_length $::env(HSF_MAX_WIRE_UM)] : {}}]
 hold_clock_cells 0
 repair_design -slew_margin 10 -cap_margin 10 {*}$wire_limit
-global_route -start_incremental
-detailed_placement
-reroute $::env(HSF_REPORTS)/congestion_repair.rpt
-estimate_parasitics -global_routing
+settle $::env(HSF_REPORTS)/congestion_repair.rpt
 hold_clock_cells 1
 repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
 hold_clock_cells 0
-global_route -start_incremental
-detailed_placement
-reroute $::env(HSF_REPORTS)/congestion_setup.rpt
-estimate_parasitics -global_routing
+settle $::env(HSF_REPORTS)/congestion_setup.rpt
 
 # Repair hold with a margin for the top's flat timing, then win back the setup that its buffers cost.
 hold_clock_cells 1
 repair_timing -hold -hold_margin $::env(HSF_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
 hold_clock_cells 0
-global_route -start_incremental
-detailed_placement
-reroute $::env(HSF_REPORTS)/congestion_timing.rpt
+settle $::env(HSF_REPORTS)/congestion_timing.rpt
+
+# Repair slew once more, and then win back setup without removing buffers, since the setup repair's buffer removal
+# can take the wire buffers off a long net again. On the top of top-place-4's flow, bank 3's secondary input came
+# from its merge gate 207 um away unbuffered to the detailed route, at 496 ps of slew against the bank view's limit
+# of 80, and the routed ECO's slew repair then buffered it with BUFx2 on wires that had no parasitics yet; extracted
+# after its route, that input was 122 ps later and missed setup by 74.4 ps. Only where the level asks for it
+# (HSF_SLEW_AGAIN, the top), so that the bank's routing stays that of its signed-off run.
+if {[info exists ::env(HSF_SLEW_AGAIN)]} {
+  repair_design -slew_margin 10 -cap_margin 10 {*}$wire_limit
+  settle $::env(HSF_REPORTS)/congestion_slew.rpt
+  hold_clock_cells 1
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal -verbose
+  hold_clock_cells 0
+  settle $::env(HSF_REPORTS)/congestion_final.rpt
+}
 check_placement
 
 # Join new cells to the supplies.
 global_connect
 
-estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

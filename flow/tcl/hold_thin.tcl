@@ -20,6 +20,21 @@ proc pin_min_arrivals {pin} {
   return $found
 }
 
+# Take a buffer out, and join its loads to its input's net; return that net.
+proc remove_buffer_cell {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach pin [$output getITerms] {
+    if {[$pin getInst] ne $inst} {
+      $pin disconnect
+      $pin connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return $input
+}
+
 # Hold repair puts its buffers where a net's driver feeds every load that needs one, so a path that misses setup can
 # carry a buffer that only another branch needs. Remove each hold buffer (a buffer named hold*) on a path that misses
 # setup where every hold check behind it, at each of the corners named, keeps margin_ps once the buffer's own delay is gone. The
@@ -58,18 +73,8 @@ proc thin_hold_buffers {corners margin_ps} {
       }
     }
     if {!$fits} continue
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    if {[llength [$output getBTerms]]} continue
-    foreach pin [$output getITerms] {
-      if {[$pin getInst] ne $inst} {
-        $pin disconnect
-        $pin connect $input
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    dict set nets [$input getName] 1
+    if {[llength [[[$inst findITerm Y] getNet] getBTerms]]} continue
+    dict set nets [[remove_buffer_cell $inst] getName] 1
     incr removed
   }
   puts "thin: $removed of [dict size $candidates] hold buffers on paths that miss setup removed"
