@@ -49,3 +49,9 @@ top-eco-11,hsf_top,routed ECO probe (third round; not used),-36.7,-574.7,5.0,0,0
 top-eco-12,hsf_top,routed ECO probe (third round; not used),-25.0,-248.3,5.0,0,0,3881,29176,top_eco_12.rst
 top-signoff-12,hsf_top,sign-off (probe; not used),-25.0,-248.3,5.0,0,0,3881,29176,top_eco_12.rst
 top-place-4,hsf_top,placement probe (tie cells and the views' slew limit),-16.3,-32.2,24.9,not run,not run,3368,25501,top_eco_12.rst
+top-route-8,hsf_top,routed ECO second round (probe; its fix round stopped),-74.4,,5.2,0,0,,,top_route_9.rst
+top-route-9,hsf_top,detailed route,-49.2,,-37.7,0,0,,,top_route_9.rst
+top-eco-13,hsf_top,routed ECO (first round),-23.9,,1.4,0,0,,,top_route_9.rst
+top-eco-14,hsf_top,routed ECO (second round),-25.7,,5.2,0,0,,,top_route_9.rst
+top-eco-15,hsf_top,routed ECO (fix round),-21.9,-45.3,3.6,0,0,4074,30900,top_route_9.rst
+top-signoff-13,hsf_top,sign-off (SIGNOFF OPEN on slack),-21.9,-45.3,3.6,0,0,4074,30900,top_route_9.rst
