@@ -116,6 +116,27 @@ bank's present views, would fail their slew limit at the banks' inputs
 (165 pins on its wires, ``top_eco_12.rst``), which this top meets, so this is
 the top of record.
 
-What was not run on this pair: the flat timing and the gate-level
-simulations were started after the sign-off; their results, if they
-finished in this session, stand in the README with the run that made them.
+Flat timing and measurements on this pair
+-----------------------------------------
+
+``make -k measure-all`` on ``bank-signoff-9`` and ``top-signoff-13``: the
+utilisation, channels, SLVT share (3.2% in all), insertion and skew
+measurements pass (banks +14.5 to +42.7 ps after the top's registers at
+SS); flat timing fails setup at SS in every functional mode and passes the
+rest:
+
+.. code-block:: text
+
+   func, func_off1, func_off2 SS  setup -53.1 ps (-1.49 ns in all in func)   hold +8.1 ps
+     u_bank0 to u_bank3   -53.1 ps, 60 endpoints  u_bank0/u_update.sro_presence[14] -> u_bank3/u_rspq.rsp_presence[14]
+     u_bank3 to u_bank0   -26.5 ps, 57 endpoints
+     top to u_bank0       -17.7 ps, 223 endpoints (g_seq[2].u_seq.iso -> u_bank0/u_rspq.rsp_presence[7])
+   func_off0 SS  -20.2 ps;  func_off3 SS  -17.7 ps;  every mode at FF: hold +3.6 ps
+   shift SS  setup +4219.3 ps
+
+On the pair before (``bank-signoff-7``, ``top-signoff-11``) flat timing read
+-80.8 ps and -2.72 ns in all in ``func``. The top's own run reads the same
+crossing into bank 3 at -21.9 ps: the rest lies inside bank 3, after its
+pin, which the bank's view gives one setup time whatever the edge. The
+gate-level simulations (``make sim-all``) were started on this pair as
+well; the README names the run that each of their figures comes from.
