@@ -139,4 +139,7 @@ On the pair before (``bank-signoff-7``, ``top-signoff-11``) flat timing read
 crossing into bank 3 at -21.9 ps: the rest lies inside bank 3, after its
 pin, which the bank's view gives one setup time whatever the edge. The
 gate-level simulations (``make sim-all``) were started on this pair as
-well; the README names the run that each of their figures comes from.
+well: the UPF check and the bank's scan shift passed (``scan: PASS (0
+errors)``); the top's scan shift, the unknown-state and the isolation
+simulations had not finished when this was written, so the README's rows
+for them still name the runs on ``bank-signoff-7`` and ``top-signoff-10``.
