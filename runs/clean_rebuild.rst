@@ -27,10 +27,9 @@ a bank stage up to its ECO rounds and fill reads; the bank's timing views,
 which that make had not yet reached, take the new ``bank_timing.tcl``, and
 each stage's stamp holds the hash of what it read.
 
-The run was stopped at the session's end during that third try, and was
-started again in the next session, where make redid the first ECO round
-from its first try (the stamps up to the extraction stood). It was stopped
-again there, in the first try, to free the cores for the bank's fix round
+The run was stopped during that third try, and was started again later,
+when make redid the first ECO round from its first try (the stamps up to
+the extraction stood). It was stopped again in that first try, to free the cores for the bank's fix round
 and the top; the clone and its build folder keep the stages up to the
 extraction, and it has not been run further. It has therefore not reached
 the bank's fix round, ``13_eco4``, that the flow now ends the bank with.
