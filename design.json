@@ -32,6 +32,7 @@
   "rtl/hsf_top_biq.sv",
   "rtl/hsf_top_credit.sv",
   "rtl/hsf_top_ctrl.sv",
+  "rtl/hsf_top_fence.sv",
   "rtl/hsf_top_fifo.sv",
   "rtl/hsf_top_iq.sv",
   "rtl/hsf_top_regs.sv",

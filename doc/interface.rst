@@ -374,11 +374,24 @@ A gated bank comes back in four steps.
 4. The epoch closes under the same conditions as for a rebuild, except that
    the first step waits for the survivors' victims instead of bank g's: no
    survivor may still hold an outstanding back-invalidation of a line whose
-   H4 is g, because after the close no lookup of such a line reaches a
-   survivor's victim table. The survivors make no new such victims once the
-   lines are rehomed, so this wait ends. The
-   walker then sweeps the survivors, removing every entry whose H4 is g, and
-   raises the rejoin-done interrupt.
+   H4 is g, or such a victim not yet offered to the back-invalidation queue,
+   because after the close no lookup of such a line reaches a survivor's
+   victim table. The walker then sweeps the survivors, removing every entry
+   whose H4 is g, and raises the rejoin-done interrupt.
+
+   A survivor's victim whose H4 is g and whose set the walk had copied into
+   bank g before the eviction is completed without a back-invalidation,
+   because bank g holds the line with the same presence. The block tells so
+   from the survivor's victim port: the victim must be offered after a moment
+   in which that port offered nothing on two edges in a row, and that moment
+   must come after the set's export. Any other victim whose H4 is g (one that
+   left its set before the set was copied, or one offered before such a
+   moment) is back-invalidated, and the close waits for it. From the close to
+   the rejoin-done interrupt every such victim is completed without a
+   back-invalidation. Once the walk has exported all sets of a survivor, that
+   survivor's ``req_ready`` is held low until its victim port has offered
+   nothing on two edges in a row, which takes a few cycles more than the
+   victims already evicted need to leave.
 
 The rebuild of a full bank (2,048 valid entries) takes less than 2,500 cycles
 with no other traffic and less than 4,000 with LOOKUPs at half of each

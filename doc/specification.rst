@@ -354,14 +354,54 @@ whose H4 is g. Each survivor's uncleared marks for H4 = g are also exported
 and copied into bank g. Both happen before the rejoin epoch closes, so that a
 line held in a damaged or marked set never reads as a clean miss in bank g.
 
+The survivors keep their copies of the lines whose H4 is g until the sweep
+after the close, and their slices keep allocating. A survivor that evicts such
+a copy after its set was exported evicts a line that bank g already holds,
+with the same presence, because no request for the line reaches the survivor
+after the rehoming. The top completes that victim without a BI. A victim that
+left its set before the set was exported was not copied, so it is
+back-invalidated as usual. The fence in the top (``hsf_top_fence``) tells the
+two apart and decides when a copy may be given up.
+
+The top counts the exported sets in walk order, 256 for each survivor in
+increasing bank order, from the walker's done beats. It sees a victim only
+when the survivor's victim port offers it, which can be long after the
+eviction. A victim port that offers nothing on two edges in a row has offered
+every victim evicted before the first of them, so at each such idle moment the
+top records, for that survivor, how many of its sets had been exported. A
+victim offered later from one of those sets was evicted after its set was
+read, and is a copy. A victim of class g from any other set is
+back-invalidated and tracked for the close. Under steady allocating load a
+survivor's port is seldom idle, so many copies are offered before such a
+moment and are back-invalidated as well.
+
+A copy is given up only once it is safe. Bank g may have read a set before the
+insert of the line and sent a secondary lookup that has not yet reached the
+survivor, and that lookup must still find the victim there. The fence
+therefore runs in rounds. A round records the exported count and the inserts
+not yet acknowledged by bank g, waits for that many acknowledgements (bank g
+acknowledges inserts in order), then records the secondary lookups
+outstanding from bank g to each survivor and waits for that many results from
+each (results from one bank return in request order). The exported count of
+the round's start is then safe. A lookup that bank g sends after the
+acknowledgement reads the insert itself. A copy whose set is not yet safe
+waits in its bank's input register of the BI queue, which holds that bank's
+next victim at the port. When its set is safe it leaves through the
+completion path, one a cycle, in a cycle with no completion from the fabric.
+
 The rejoin epoch closes in the same two steps as a rebuild, with one
 difference in step 1. Because the old homes are now the survivors, the top
-waits, before it drops the bit, until no survivor holds a victim whose H4 is g
-in its victim table, in place of bank g's BIs. A
-victim that left a survivor's set before that set was copied is seen only
-there. The number of such victims is bounded, because no new line with H4 = g
-reaches a survivor after the rehoming. After the close the walker sweeps the
-survivors, removing the entries whose H4 is g.
+waits, before it drops the bit, until every set is safe, each survivor's
+victim port has been idle once after its last set was exported, and no
+survivor holds a back-invalidation of a line whose H4 is g, in place of bank
+g's BIs. A victim that left a survivor's set before the set was copied is
+seen only in that survivor's victim table, and the idle port shows that every
+such victim has been offered. Once a survivor's sets are all exported, its
+slice port is held (``req_ready`` low) until its victim port has been idle, so
+that this wait ends under any load. After the close the walker sweeps the
+survivors, removing the entries whose H4 is g. Every victim of class g that a
+survivor makes from the walk's start to the end of the sweep is then a copy or
+is back-invalidated before the close, so none is back-invalidated after it.
 
 Power sequencing and clamps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1074,10 +1114,11 @@ the epoch and the rejoin, and a core reset before the rebuild across which
 the fabric keeps its BIs. It checks that no agent holds a line that the
 filter's merged view lacks, that no entry is lost when the epoch closes, that
 responses keep request order and that nothing deadlocks. The rejoin's
-two-phase start, the epoch close order, the poison copy and the count kept
-across a core reset are constants of the model, so that setting one false
-shows its failing case. The rejoin's wait for the survivors' victims was
-settled in this model (see `Rejoin`_).
+two-phase start, the epoch close order, the poison copy, the count kept
+across a core reset and the completion of a survivor's copy without a BI are
+constants of the model, so that setting one false shows its failing case. The
+rejoin's wait for the survivors' victims and the fence that a copy waits for
+were settled in this model (see `Rejoin`_).
 
 The pipeline model holds R1 to R4 of one bank cycle by cycle, with the write
 buffer and its forwarding, a two-entry victim table with its reservation, the

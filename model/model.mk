@@ -13,7 +13,7 @@ RUMUR_pipeline := --deadlock-detection stuttering
 # Rule switches and the error that each model reports with the rule off
 RULES_protocol := RULE_REJOIN_CONFIRM RULE_EARLY_EPOCH_DROP RULE_MARK_EXPORTED \
                   RULE_COPY_MARKS RULE_REJOIN_BI_WAIT RULE_BI_WAIT_BEFORE_DROP \
-                  RULE_KEEP_FABRIC_COUNT
+                  RULE_KEEP_FABRIC_COUNT RULE_COPY_COMPLETE RULE_COPY_FENCE
 RULES_pipeline := RULE_REMOVE_RESERVES RULE_SCRUB_UNRESERVED RULE_SET_CONFLICT_WAIT \
                   RULE_R3_FORWARDING RULE_MERGE_BY_INDEX RULE_DRAIN_WAITS \
                   RULE_WALKER_LOSSES RULE_READS_PASS_FULL RULE_DRAIN_FIRST \
@@ -26,6 +26,8 @@ EXPECT_RULE_COPY_MARKS := invariant "no agent holds a line that the filter lacks
 EXPECT_RULE_REJOIN_BI_WAIT := invariant "no agent holds a line that the filter lacks" failed
 EXPECT_RULE_BI_WAIT_BEFORE_DROP := invariant "no agent holds a line that the filter lacks" failed
 EXPECT_RULE_KEEP_FABRIC_COUNT := invariant "no agent holds a line that the filter lacks" failed
+EXPECT_RULE_COPY_COMPLETE := survivor back-invalidates a line that bank g holds
+EXPECT_RULE_COPY_FENCE := response misses a sharer
 EXPECT_RULE_REMOVE_RESERVES := R4 found the write buffer full
 EXPECT_RULE_SCRUB_UNRESERVED := R4 found the write buffer full
 EXPECT_RULE_SET_CONFLICT_WAIT := R3 read a stale word, so an update is lost

@@ -9,6 +9,8 @@ const
   RULE_REJOIN_BI_WAIT: true;
   RULE_BI_WAIT_BEFORE_DROP: true;
   RULE_KEEP_FABRIC_COUNT: true;
+  RULE_COPY_COMPLETE: true;
+  RULE_COPY_FENCE: true;
 
   QUEUE_DEPTH: 2;
   FABRIC_DEPTH: 2;
@@ -39,6 +41,7 @@ type
     valid: boolean;
     line: line_t;
     presence: presence_t;
+    copied: boolean;
   end;
 
   response_t: record
@@ -46,6 +49,7 @@ type
     op: op_t;
     agent: agent_t;
     pending: boolean;
+    early: boolean;
     presence: presence_t;
   end;
 
@@ -68,6 +72,7 @@ var
   closing: boolean;
   walk: walk_t;
   walk_bank: bank_t;
+  exported: array [bank_t] of boolean;
   insert_valid: boolean;
   insert_line: line_t;
   insert_presence: presence_t;
@@ -329,6 +334,13 @@ begin
   end;
 end;
 
+-- A survivor's victim of a line that the rejoin walk has already copied
+-- into bank g is completed without a BI once the copy is safe.
+function copied_victim(b: bank_t; l: line_t): boolean;
+begin
+  return phase = REJOIN & b != G & h4(l) = G & exported[b];
+end;
+
 procedure evict(b: bank_t);
 begin
   alias k: bank[b] do
@@ -338,6 +350,14 @@ begin
     k.victim.valid := true;
     k.victim.line := k.entry.line;
     k.victim.presence := k.entry.presence;
+    k.victim.copied := false;
+    if copied_victim(b, k.entry.line) then
+      if RULE_COPY_COMPLETE then
+        k.victim.copied := true;
+        return;
+      end;
+      error "survivor back-invalidates a line that bank g holds";
+    end;
   end;
   send_victim(b);
 end;
@@ -427,6 +447,7 @@ begin
     q.op := op;
     undefine q.agent;
     q.pending := migrating(b, l);
+    q.early := false;
     if q.pending then
       -- Keep the local result for the merge.
       q.presence := p;
@@ -496,6 +517,7 @@ begin
     bank[b].victim.valid := false;
     undefine bank[b].victim.line;
     undefine bank[b].victim.presence;
+    undefine bank[b].victim.copied;
     bank[b].poison := false;
     bank[b].count := 0;
     undefine bank[b].queue;
@@ -506,6 +528,9 @@ begin
   closing := false;
   walk := WALK_IDLE;
   undefine walk_bank;
+  for b: bank_t do
+    exported[b] := false;
+  end;
   insert_valid := false;
   undefine insert_line;
   undefine insert_presence;
@@ -587,6 +612,7 @@ ruleset b: bank_t; i: slot_t do
         end;
       end;
       q.pending := false;
+      q.early := false;
       undefine q.presence;
     end;
   end;
@@ -651,6 +677,7 @@ begin
         w.valid := false;
         undefine w.line;
         undefine w.presence;
+        undefine w.copied;
       end;
     end;
     stale := stale - 1;
@@ -675,6 +702,7 @@ begin
       v.valid := false;
       undefine v.line;
       undefine v.presence;
+      undefine v.copied;
     end;
   end;
   for i: fabric_slot_t do
@@ -704,6 +732,7 @@ begin
     bank[b].victim.valid := false;
     undefine bank[b].victim.line;
     undefine bank[b].victim.presence;
+    undefine bank[b].victim.copied;
     bank[b].poison := false;
     bank[b].count := 0;
     undefine bank[b].queue;
@@ -818,6 +847,9 @@ begin
       insert_line := e.line;
       insert_presence := e.presence;
     end;
+    if phase = REJOIN then
+      exported[s] := true;
+    end;
     if phase = REJOIN & s = 0 then
       walk_bank := 1;
     else
@@ -857,9 +889,50 @@ begin
       allocate(t, insert_line, insert_presence);
     end;
   end;
+  -- Lookups in bank g that read the set before this insert still depend on
+  -- the survivor's copy until their secondary results return.
+  if phase = REJOIN then
+    for i: slot_t do
+      if i < bank[G].count then
+        if bank[G].queue[i].pending then
+          bank[G].queue[i].early := true;
+        end;
+      end;
+    end;
+  end;
   insert_valid := false;
   undefine insert_line;
   undefine insert_presence;
+end;
+
+-- Completion of a survivor's copied victim without a BI
+
+function early_pending(): boolean;
+begin
+  for i: slot_t do
+    if i < bank[G].count then
+      if bank[G].queue[i].pending & bank[G].queue[i].early then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+ruleset b: bank_t do
+  rule "copy release"
+    bank[b].victim.valid & bank[b].victim.copied
+    & !(insert_valid & insert_line = bank[b].victim.line)
+    & (!RULE_COPY_FENCE | !early_pending())
+  ==>
+  begin
+    alias v: bank[b].victim do
+      v.valid := false;
+      undefine v.line;
+      undefine v.presence;
+      undefine v.copied;
+    end;
+  end;
 end;
 
 -- Rejoin: power up bank g empty, broadcast the map, confirm, walk survivors

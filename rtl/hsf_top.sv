@@ -193,6 +193,15 @@ module hsf_top
   logic                     cmd_idle;
   logic [3:0]               bi_idle;
   logic [3:0]               gated_victims;
+  logic                     copy_set_done;
+  logic                     copy_insert;
+  logic                     copy_complete;
+  logic                     rejoin_copy;
+  logic                     rejoin_walking;
+  logic [4*9-1:0]           copied_sets;
+  logic [4*9-1:0]           safe_sets;
+  logic [3:0]               accept_copy;
+  logic [3:0]               copy_pause;
 
   // crossbar outputs to the banks
   logic [3:0]               xb_slk_credit;
@@ -466,7 +475,7 @@ module hsf_top
   // requests low, so that shifting the sequencers cannot switch a rail.
   assign force_low = seq_iso & ~{4{test_mode}};
   assign pass = ~force_low;
-  assign block_slice = (seq_iso | {4{slice_hold}}) & ~{4{test_mode}};
+  assign block_slice = (seq_iso | {4{slice_hold}} | copy_pause) & ~{4{test_mode}};
   assign ready_pass = ~block_slice;
   assign pwr_req = seq_pwr_req & ~{4{test_mode}};
 
@@ -574,6 +583,9 @@ module hsf_top
     .sec_idle              (sec_idle),
     .bi_idle               (bi_idle),
     .gated_victims         (gated_victims),
+    .copy_complete         (copy_complete),
+    .rejoin_copy           (rejoin_copy),
+    .rejoin_walking        (rejoin_walking),
     .xbar_cmd_valid        (xb_cmd_valid),
     .xbar_cmd_op           (xb_cmd_op),
     .seq_on                (seq_on),
@@ -617,6 +629,8 @@ module hsf_top
     .busy        (walk_busy),
     .export_done (export_done),
     .sweep_done  (sweep_done),
+    .copy_set_done(copy_set_done),
+    .copy_insert (copy_insert),
     .exp_valid   (bank_exp_valid),
     .exp_done    (bank_exp_done),
     .exp_error   (bank_exp_error),
@@ -702,6 +716,10 @@ module hsf_top
     .bi_presence    (bank_bi_presence),
     .bi_slot        (bank_bi_slot),
     .bi_ready       (xb_bi_ready),
+    .gated          (map_bank),
+    .copied_sets    (copied_sets),
+    .safe_sets      (safe_sets),
+    .accept_copy    (accept_copy),
     .fab_bi_valid   (fab_bi_valid),
     .fab_bi_addr    (fab_bi_addr),
     .fab_bi_presence(fab_bi_presence),
@@ -727,9 +745,31 @@ module hsf_top
     .bi_ready  (xb_bi_ready),
     .bi_addr   (bank_bi_addr),
     .bi_slot   (bank_bi_slot),
+    .bi_copy   (accept_copy),
     .bid_valid (xb_bid_valid),
     .bid_slot  (xb_bid_slot),
     .held      (gated_victims)
+  );
+
+  // survivors' sets already copied into the returning bank
+  hsf_top_fence u_fence (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .start         (walk_start & walk_rejoin),
+    .active        (rejoin_copy),
+    .walking       (rejoin_walking),
+    .gated         (map_bank),
+    .set_done      (copy_set_done),
+    .insert_written(copy_insert),
+    .insert_ack    (bank_insert_ack),
+    .slk_valid     (bank_slk_valid),
+    .slk_dest      (bank_slk_dest),
+    .sro_valid     (bank_sro_valid),
+    .bi_valid      (bank_bi_valid),
+    .copied_sets   (copied_sets),
+    .safe_sets     (safe_sets),
+    .complete      (copy_complete),
+    .pause         (copy_pause)
   );
 
   // memory BIST controller

@@ -12,6 +12,10 @@ module hsf_top_biq
   input  logic [4*AGENTS-1:0]      bi_presence,
   input  logic [4*VT_W-1:0]        bi_slot,
   output logic [3:0]               bi_ready,
+  input  logic [1:0]               gated,
+  input  logic [4*9-1:0]           copied_sets,
+  input  logic [4*9-1:0]           safe_sets,
+  output logic [3:0]               accept_copy,
   output logic                     fab_bi_valid,
   output logic [ADDR_W-1:0]        fab_bi_addr,
   output logic [AGENTS-1:0]        fab_bi_presence,
@@ -36,8 +40,16 @@ module hsf_top_biq
   // victims waiting in each bank's input register
   logic [3:0]          accept;
   logic [3:0]          stage_valid;
-  logic [VICTIM_W-1:0] stage_data [4];
+  logic [VICTIM_W:0]   stage_data [4];
   logic                stage_full [4];
+  logic [3:0]          stage_copy;
+  logic [3:0]          stage_send;
+  logic [3:0]          release_ready;
+  logic [3:0]          release_grant;
+  logic                release_any;
+  logic [1:0]          release_bank;
+  logic [VT_W-1:0]     release_slot;
+  logic [3:0]          pop;
   logic [3:0]          drain;
   logic                drain_any;
   logic [1:0]          drain_bank;
@@ -94,16 +106,23 @@ module hsf_top_biq
   for (genvar b = 0; b < 4; b++) begin : g_input
     assign accept[b] = bi_valid[b] & bi_ready[b] & ~bank_reset[b];
 
+    // A survivor's victim of the returning bank's class whose set was copied
+    // before the victim was evicted is held here until the copy is safe,
+    // then completed without a back-invalidation.
+    assign accept_copy[b] = (2'(b) != gated) & (home4(bi_addr[ADDR_W * b +: ADDR_W]) == gated) &
+                            ({1'b0, bi_addr[ADDR_W * b +: SET_W]} < copied_sets[b*9 +: 9]);
+
     hsf_top_fifo #(
-      .WIDTH(VICTIM_W),
+      .WIDTH(VICTIM_W + 1),
       .DEPTH(1)
     ) u_stage (
       .clk      (clk),
       .rst_n    (rst_n),
       .clear    (bank_reset[b]),
       .push     (accept[b]),
-      .push_data({bi_slot[VT_W * b +: VT_W], bi_presence[AGENTS * b +: AGENTS], bi_addr[ADDR_W * b +: ADDR_W]}),
-      .pop      (drain[b]),
+      .push_data({accept_copy[b], bi_slot[VT_W * b +: VT_W], bi_presence[AGENTS * b +: AGENTS],
+                  bi_addr[ADDR_W * b +: ADDR_W]}),
+      .pop      (pop[b]),
       .out_valid(stage_valid[b]),
       .out_data (stage_data[b]),
       .count    (stage_full[b])
@@ -116,22 +135,48 @@ module hsf_top_biq
       if (!rst_n || bank_reset[b]) begin
         bi_ready[b] <= 1'b0;
       end else begin
-        bi_ready[b] <= ~((stage_full[b] & ~drain[b]) | accept[b]);
+        bi_ready[b] <= ~((stage_full[b] & ~pop[b]) | accept[b]);
       end
     end
+
+    assign stage_copy[b] = stage_data[b][VICTIM_W];
+    assign stage_send[b] = stage_valid[b] & ~stage_copy[b];
+    assign release_ready[b] = stage_valid[b] & stage_copy[b] & ~bank_reset[b] &
+                              ({1'b0, stage_data[b][SET_W-1:0]} < safe_sets[b*9 +: 9]);
+    assign pop[b] = drain[b] | release_grant[b];
   end
+
+  // Release one held copy a cycle, in a cycle with no completion from the
+  // fabric, through the same completion register.
+  always_comb begin
+    release_grant = 4'd0;
+    release_bank = 2'd0;
+    release_slot = '0;
+    for (int b = 3; b >= 0; b--) begin
+      if (release_ready[b]) begin
+        release_grant = 4'b0001 << b;
+        release_bank = 2'(b);
+        release_slot = stage_data[b][ADDR_W + AGENTS +: VT_W];
+      end
+    end
+    if (done_seen) begin
+      release_grant = 4'd0;
+    end
+  end
+
+  assign release_any = |release_grant;
 
   // drain one victim a cycle
   hsf_top_arbiter u_arbiter (
     .clk    (clk),
     .rst_n  (rst_n),
     .clear  (1'b0),
-    .request(stage_valid),
+    .request(stage_send),
     .enable (1'b1),
     .grant  (drain)
   );
 
-  assign drain_any = |stage_valid;
+  assign drain_any = |stage_send;
 
   always_comb begin
     drain_bank = 2'd0;
@@ -139,7 +184,7 @@ module hsf_top_biq
     for (int b = 0; b < 4; b++) begin
       if (drain[b]) begin
         drain_bank = 2'(b);
-        drain_data = stage_data[b];
+        drain_data = stage_data[b][VICTIM_W-1:0];
       end
     end
   end
@@ -307,13 +352,15 @@ module hsf_top_biq
     if (!rst_n) begin
       bid_valid <= 4'd0;
     end else begin
-      bid_valid <= route ? (4'b0001 << origin_bank) : 4'b0000;
+      bid_valid <= route ? (4'b0001 << origin_bank) : release_grant;
     end
   end
 
   always_ff @(posedge clk) begin
     if (done_seen) begin
       bid_slot <= origin_data[VT_W-1:0];
+    end else if (release_any) begin
+      bid_slot <= release_slot;
     end
   end
 
@@ -323,7 +370,7 @@ module hsf_top_biq
       if (!rst_n || bank_reset[b]) begin
         queued[b] <= 6'd0;
       end else begin
-        queued[b] <= queued[b] + 6'(accept[b]) - 6'(route && origin_bank == 2'(b));
+        queued[b] <= queued[b] + 6'(accept[b]) - 6'((route && origin_bank == 2'(b)) || release_grant[b]);
       end
     end
 
@@ -350,6 +397,7 @@ module hsf_top_biq
       for (int b = 0; b < 4; b++) begin
         assert (!(accept[b] && queued[b] == 6'd63));
         assert (!(route && origin_bank == 2'(b) && queued[b] == 6'd0 && !accept[b]));
+        assert (!(release_grant[b] && queued[b] == 6'd0));
       end
     end
   end

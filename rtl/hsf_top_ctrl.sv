@@ -70,6 +70,9 @@ module hsf_top_ctrl
   input  logic                     sec_idle,
   input  logic [3:0]               bi_idle,
   input  logic [3:0]               gated_victims,
+  input  logic                     copy_complete,
+  output logic                     rejoin_copy,
+  output logic                     rejoin_walking,
   input  logic [3:0]               xbar_cmd_valid,
   input  logic [4*2-1:0]           xbar_cmd_op,
 
@@ -329,7 +332,7 @@ module hsf_top_ctrl
   assign walk_clear = export_done & iq_empty & cmd_idle;
 
   assign clear_rb_walk = walk_clear & bi_idle[map_bank];
-  assign clear_rj_walk = walk_clear & ~|(gated_victims & ~(4'b0001 << map_bank));
+  assign clear_rj_walk = walk_clear & copy_complete & ~|(gated_victims & ~(4'b0001 << map_bank));
   assign clear_rb_drain = map_held & sec_idle & bank_idle[map_bank];
   assign clear_rj_drain = map_held & sec_idle;
   assign clear_rj_sweep = sweep_done & cmd_idle;
@@ -547,6 +550,10 @@ module hsf_top_ctrl
       seq_power_on <= (command_check & (code_q == CODE_POWER_ON) & accept_power_on) ? (4'b0001 << bank_q) : 4'd0;
     end
   end
+
+  // rejoin phases in which survivors' copies are completed without a back-invalidation
+  assign rejoin_walking = op_q == OP_RJ_WALK;
+  assign rejoin_copy = (op_q == OP_RJ_WALK) | (op_q == OP_RJ_DRAIN) | (op_q == OP_RJ_SWEEP);
 
   // rebuild and rejoin walk cycle count, from acceptance to close
   assign cycles_run = (op_q == OP_RB_MAP) | (op_q == OP_RB_WALK) | (op_q == OP_RB_DRAIN) |

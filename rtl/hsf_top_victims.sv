@@ -13,6 +13,7 @@ module hsf_top_victims
   input  logic [3:0]          bi_ready,
   input  logic [4*ADDR_W-1:0] bi_addr,
   input  logic [4*VT_W-1:0]   bi_slot,
+  input  logic [3:0]          bi_copy,
 
   // completions routed back to the banks
   input  logic [3:0]          bid_valid,
@@ -22,10 +23,9 @@ module hsf_top_victims
 );
 
   // A victim is marked from its transfer to the queue until its completion.
-  // Between its eviction and that transfer it is not seen here, but in a
-  // rejoin no line whose H4 is the gated bank reaches a survivor after the
-  // rehoming, so each such victim has been transferred long before the walk
-  // ends.
+  // One that still waits in its bank is not seen here, so a rejoin also
+  // waits until each survivor's victim port has been idle after its last
+  // set was exported. A victim whose set was copied first is not marked.
   logic [VT_DEPTH-1:0] marked [4];
   logic [3:0]          take;
   logic [3:0]          gated_line;
@@ -42,7 +42,7 @@ module hsf_top_victims
           marked[b][bid_slot] <= 1'b0;
         end
         if (take[b]) begin
-          marked[b][bi_slot[b*VT_W +: VT_W]] <= gated_line[b];
+          marked[b][bi_slot[b*VT_W +: VT_W]] <= gated_line[b] & ~bi_copy[b];
         end
       end
     end

@@ -12,6 +12,8 @@ module hsf_top_walker
   output logic                     busy,
   output logic                     export_done,
   output logic                     sweep_done,
+  output logic                     copy_set_done,
+  output logic                     copy_insert,
   input  logic [3:0]               exp_valid,
   input  logic [3:0]               exp_done,
   input  logic [3:0]               exp_error,
@@ -235,6 +237,8 @@ module hsf_top_walker
   assign entry_beat = beat_valid & ~beat_mark;
   assign mark_write = beat_done & (mark_seen | (beat_valid & beat_mark));
   assign entry_write = entry_beat | mark_write;
+  assign copy_set_done = beat_done & direction_rejoin;
+  assign copy_insert = entry_beat & direction_rejoin;
   assign poison_set = mark_seen ? mark_set : beat_addr[SET_W-1:0];
   assign entry_bank = direction_rejoin ? gated : survivor(gated, line_mod3(beat_addr));
   assign entry_mask = 4'b0001 << entry_bank;
