@@ -441,6 +441,14 @@ as it stands.
        and the close waits for them, about 16,000 cycles after the walk
        write against about 3,150 without such load.
      - medium
-     - None yet on this RTL.
+     - A survivor's victim of a line that the walk copied before the eviction
+       is completed without a back-invalidation once the copy is safe, and
+       the close no longer waits for such victims (*Hornbeam-SF
+       specification*, Rejoin). The epoch now closes about 3,700 cycles after
+       the walk write, but the sweep after the close still takes about 5,500
+       cycles under this load, and copies offered while a survivor's victim
+       port is busy are still back-invalidated.
      - ``+test=rejoin_load``
-     - open: the run fails and is left out of the sign-off list
+     - open: the interrupt comes about 9,200 cycles after the walk write and
+       57 to 78 copied lines are back-invalidated, so the run fails and is
+       left out of the sign-off list
