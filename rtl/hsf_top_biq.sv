@@ -47,7 +47,6 @@ module hsf_top_biq
   logic [3:0]          release_ready;
   logic [3:0]          release_grant;
   logic                release_any;
-  logic [1:0]          release_bank;
   logic [VT_W-1:0]     release_slot;
   logic [3:0]          pop;
   logic [3:0]          drain;
@@ -150,12 +149,10 @@ module hsf_top_biq
   // fabric, through the same completion register.
   always_comb begin
     release_grant = 4'd0;
-    release_bank = 2'd0;
     release_slot = '0;
     for (int b = 3; b >= 0; b--) begin
       if (release_ready[b]) begin
         release_grant = 4'b0001 << b;
-        release_bank = 2'(b);
         release_slot = stage_data[b][ADDR_W + AGENTS +: VT_W];
       end
     end
