@@ -442,5 +442,5 @@ as it stands.
        write against about 3,150 without such load.
      - medium
      - None yet on this RTL.
-     - ``+test=rejoin_load``
+     - ``+test=rejoin``
      - open: the run fails and is left out of the sign-off list

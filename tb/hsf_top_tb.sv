@@ -20,7 +20,9 @@ module hsf_top_tb;
   localparam int ACK_REGISTER_CYCLES = 1;
   localparam int RESET_END_CYCLES = 4;
   localparam int MARCH_OPERATIONS = 10 * 256;
-  localparam int REJOIN_LOADED_CLOSE_CYCLES = 6000;
+  localparam int WALK_OVERHEAD_CYCLES = 50;
+  localparam int WALK_MARGIN_PERCENT = 25;
+  localparam int BI_QUEUE_ENTRIES = 128;
   localparam longint FAR = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // register map
@@ -292,14 +294,10 @@ module hsf_top_tb;
   bit [1:0] loose_state [logic [37:0]];
   hsf_ref_victim loose_victims [$];
 
-  // class of a rejoin under load, and the back-invalidations of that class
+  // class of a rejoin under load, and the survivors' back-invalidations of that class
   int load_class;
   longint rehome_cycle;
-  longint load_walk_cycle;
-  longint load_close_cycle;
-  int class_bi_after_rehome;
-  int class_bi_after_walk;
-  int class_bi_after_close;
+  hsf_ref_victim class_victims [$];
 
   // traffic control
   int traffic_run;
@@ -669,14 +667,7 @@ module hsf_top_tb;
     model.victims_total++;
     loose_victims.push_back(v);
     loose_presence.delete(addr);
-    if (home4(addr) == load_class && v.bank != load_class) begin
-      if (cycle > rehome_cycle) class_bi_after_rehome++;
-      if (cycle > load_walk_cycle) class_bi_after_walk++;
-      if (cycle > load_close_cycle) begin
-        class_bi_after_close++;
-        fail($sformatf("bank %0d issued a back-invalidation of %h, a line of bank %0d, after the rejoin closed", v.bank, addr, load_class));
-      end
-    end
+    if (home4(addr) == load_class && v.bank != load_class) class_victims.push_back(v);
     return v;
   endfunction
 
@@ -2303,6 +2294,8 @@ module hsf_top_tb;
       void'(send(n, migrating[i], 0, OP_LOOKUP));
     end
     drain();
+
+    rejoin_under_load(2);
   endtask
 
   // every survivor ADDs a new line of its own whenever its queue is short
@@ -2365,20 +2358,35 @@ module hsf_top_tb;
     end
   endfunction
 
-  task automatic test_rejoin_load();
-    int g;
+  // the rejoin of a full bank while every survivor keeps allocating lines of its own
+  task automatic rejoin_under_load(int g);
     longint taken;
     longint rise;
+    longint close_cycle;
     longint close_cycles;
+    longint epoch_low_cycle;
+    longint walk_cycles;
+    longint bound;
     logic [31:0] counted;
+    logic [31:0] status;
     logic [37:0] class_lines [$];
-    logic [37:0] invalidated [$];
     hsf_request probes [$];
-    int copied_invalidated;
+    bit held [logic [37:0]];
+    int after_rehome;
+    int before_walk;
+    int before_reach;
+    int after_close;
+    int open_at_close;
+    int held_before_close;
+    int held_after_close;
+    int held_before_reach;
+    hsf_ref_victim first_after_close;
+    hsf_ref_victim first_open;
+    hsf_ref_victim first_held;
+    hsf_ref_victim first_early;
 
-    g = 2;
-    load_class = g;
-    section("fill every bank: 8 ways of every set");
+    section($sformatf("rejoin of bank %0d under allocating load: every bank full", g));
+    fresh_start();
     fill_all(8);
     fabric_latency = 16;
     fabric_latency_max = 16;
@@ -2390,14 +2398,19 @@ module hsf_top_tb;
     drain_victims();
     power_on(g);
 
-    section("survivors ADD new lines of their own from the REJOIN write to the close");
+    // bound the close from the walk that the survivors' copies give
     class_lines.delete();
+    loose_victims.delete();
+    class_victims.delete();
+    load_class = g;
     for (int b = 0; b < 4; b++) if (b != g) loosen(b);
     foreach (loose_bank[a]) if (home4(a) == g) class_lines.push_back(a);
-    section($sformatf("%0d lines of bank %0d held by the survivors", class_lines.size(), g));
-    class_bi_after_rehome = 0;
-    class_bi_after_walk = 0;
-    class_bi_after_close = 0;
+    walk_cycles = 2 * class_lines.size() + WALK_OVERHEAD_CYCLES;
+    bound = walk_cycles + walk_cycles * WALK_MARGIN_PERCENT / 100 + 2 * BI_QUEUE_ENTRIES + fabric_latency + 1;
+    section($sformatf("%0d lines of bank %0d held by the survivors: walk %0d cycles, close bound %0d cycles after the REJOIN_WALK write",
+                      class_lines.size(), g, walk_cycles, bound));
+
+    section("survivors ADD new lines of their own from the REJOIN write to the rejoin-done interrupt");
     added.delete();
     fork
       own_line_load(g);
@@ -2406,62 +2419,106 @@ module hsf_top_tb;
     rehome_cycle = cycle;
 
     // Software waits only for the survivors' requests accepted before the rehoming.
+    probes.delete();
     for (int b = 0; b < 4; b++) begin
       foreach (outstanding[b][i]) begin
         if (outstanding[b][i].accept_cycle <= rehome_cycle) probes.push_back(outstanding[b][i]);
       end
     end
     foreach (probes[i]) wait_response(probes[i]);
-    probes.delete();
     command(CMD_REJOIN_WALK, g);
     walk_accept_cycle = axi_write_accept_cycle;
-    load_walk_cycle = walk_accept_cycle;
-    section($sformatf("rejoin walk of bank %0d accepted at cycle %0d, %0d lines of bank %0d back-invalidated by survivors since the rehoming", g, walk_accept_cycle, class_bi_after_rehome, g));
+    section($sformatf("rejoin walk of bank %0d accepted at cycle %0d", g, walk_accept_cycle));
 
-    wait_irq(IRQ_REJOIN, 60000, rise);
-    load_close_cycle = rise;
-    close_cycles = rise - walk_accept_cycle;
-    foreach (loose_victims[i]) begin
-      hsf_ref_victim v;
-      v = loose_victims[i];
-      if (home4(v.addr) == g && (!v.done || v.done_cycle >= rise)) begin
-        fail($sformatf("rejoin closed with bank %0d's back-invalidation of %h, a line of bank %0d, not completed", v.bank, v.addr, g));
-      end
+    // poll the epoch bit until the interrupt
+    epoch_low_cycle = -1;
+    while (!snap_irq) begin
+      reg_read(REG_STATUS, status);
+      if (!status[9] && epoch_low_cycle < 0) epoch_low_cycle = cycle;
+      if (cycle - walk_accept_cycle > 60000) fatal("rejoin under load not done 60000 cycles after the REJOIN_WALK write");
     end
+    wait_irq(IRQ_REJOIN, 100, rise);
     stop_generators();
     drain();
     close_epoch();
     reg_read(REG_REBUILD_CYCLES, counted);
-    section($sformatf("rejoin of bank %0d done %0d cycles after the REJOIN_WALK write, REBUILD_CYCLES %0d, %0d new lines added", g, close_cycles, counted, added.size()));
-    section($sformatf("back-invalidations of lines of bank %0d from survivors: %0d after the rehoming, %0d after the walk started", g, class_bi_after_rehome, class_bi_after_walk));
-    if (longint'(counted) > close_cycles + 4) fail($sformatf("REBUILD_CYCLES %0d exceeds the %0d cycles to the rejoin-done interrupt", counted, close_cycles));
-    if (close_cycles > REJOIN_LOADED_CLOSE_CYCLES) begin
-      fail($sformatf("rejoin under allocating load closed %0d cycles after the REJOIN_WALK write (bound %0d)", close_cycles, REJOIN_LOADED_CLOSE_CYCLES));
-    end
+    close_cycle = walk_accept_cycle + longint'(counted);
+    close_cycles = longint'(counted);
+    section($sformatf("rejoin of bank %0d: close %0d cycles after the REJOIN_WALK write (REBUILD_CYCLES), epoch bit seen low after %0d, interrupt after %0d, %0d new lines added",
+                      g, close_cycles, epoch_low_cycle - walk_accept_cycle, rise - walk_accept_cycle, added.size()));
+    if (close_cycles > rise - walk_accept_cycle + 4) fail($sformatf("REBUILD_CYCLES %0d exceeds the %0d cycles to the rejoin-done interrupt", counted, rise - walk_accept_cycle));
+    if (close_cycles > bound) fail($sformatf("rejoin under allocating load closed %0d cycles after the REJOIN_WALK write (bound %0d)", close_cycles, bound));
 
-    section($sformatf("survivors' back-invalidations of lines that bank %0d holds", g));
+    // ask bank g for every line of its class that a survivor back-invalidated
     while (cycle < last_bi_cycle + 200) tick();
     drain_victims();
-    invalidated.delete();
-    foreach (loose_victims[i]) if (home4(loose_victims[i].addr) == g) invalidated.push_back(loose_victims[i].addr);
     probes.delete();
-    foreach (invalidated[i]) begin
+    foreach (class_victims[i]) begin
       while (tx_queue[g].size() >= 8) tick();
-      probes.push_back(send(g, invalidated[i], 0, OP_LOOKUP, 0, MEASURE_NONE, CHECK_HOLDERS));
+      probes.push_back(send(g, class_victims[i].addr, 0, OP_LOOKUP, 0, MEASURE_NONE, CHECK_HOLDERS));
     end
     drain();
-    copied_invalidated = 0;
-    foreach (probes[i]) begin
-      if (probes[i].got.hit && !probes[i].got.error) begin
-        copied_invalidated++;
-        if (copied_invalidated <= 3) begin
-          section($sformatf("%h: back-invalidated by bank %0d, yet bank %0d holds it with %s", probes[i].addr, loose_bank[probes[i].addr], g, response_text(probes[i].got)));
-        end
+    held.delete();
+    foreach (probes[i]) if (probes[i].got.hit && !probes[i].got.error) held[probes[i].addr] = 1;
+
+    // sort the back-invalidations by the rehoming, the walk's reach and the close
+    after_rehome = 0;
+    before_walk = 0;
+    before_reach = 0;
+    after_close = 0;
+    open_at_close = 0;
+    held_before_close = 0;
+    held_after_close = 0;
+    held_before_reach = 0;
+    first_after_close = null;
+    first_open = null;
+    first_held = null;
+    first_early = null;
+    foreach (class_victims[i]) begin
+      hsf_ref_victim v;
+      longint reach;
+      v = class_victims[i];
+      // The walk reads one set at a time, survivors in bank order, so it cannot copy this set any earlier.
+      reach = walk_accept_cycle + 256 * survivor_number(g, v.bank) + v.addr[7:0];
+      if (held.exists(v.addr) && v.issue_cycle < reach) begin
+        held_before_reach++;
+        if (first_early == null) first_early = v;
       end
+      if (v.issue_cycle <= rehome_cycle) continue;
+      after_rehome++;
+      if (v.issue_cycle < walk_accept_cycle) before_walk++;
+      if (v.issue_cycle < reach) before_reach++;
+      if (v.issue_cycle > close_cycle) begin
+        after_close++;
+        if (first_after_close == null) first_after_close = v;
+        if (held.exists(v.addr)) held_after_close++;
+      end else begin
+        if (!v.done || v.done_cycle > close_cycle + 4) begin
+          open_at_close++;
+          if (first_open == null) first_open = v;
+        end
+        if (held.exists(v.addr)) held_before_close++;
+      end
+      if (held.exists(v.addr) && first_held == null) first_held = v;
     end
-    section($sformatf("%0d lines of bank %0d back-invalidated by a survivor after they were copied to bank %0d", copied_invalidated, g, g));
-    if (copied_invalidated != 0) begin
-      fail($sformatf("survivors issued %0d back-invalidations of lines that bank %0d already holds", copied_invalidated, g));
+    section($sformatf("survivors' back-invalidations of lines of bank %0d after the rehoming: %0d, %0d before the close and %0d after it", g, after_rehome, after_rehome - after_close, after_close));
+    section($sformatf("of them %0d before the REJOIN_WALK write and %0d before the walk can have reached their set", before_walk, before_reach));
+    section($sformatf("of them of lines that bank %0d holds: %0d before the close and %0d after it", g, held_before_close, held_after_close));
+    if (after_close != 0) begin
+      fail($sformatf("survivors issued %0d back-invalidations of lines of bank %0d after the close, the first of %h by bank %0d at cycle %0d (close at %0d)",
+                     after_close, g, first_after_close.addr, first_after_close.bank, first_after_close.issue_cycle, close_cycle));
+    end
+    if (open_at_close != 0) begin
+      fail($sformatf("rejoin closed with %0d survivors' back-invalidations of lines of bank %0d not completed, the first of %h by bank %0d issued at cycle %0d",
+                     open_at_close, g, first_open.addr, first_open.bank, first_open.issue_cycle));
+    end
+    if (first_held != null) begin
+      fail($sformatf("survivors issued %0d back-invalidations of lines that bank %0d holds, the first of %h by bank %0d at cycle %0d",
+                     held_before_close + held_after_close, g, first_held.addr, first_held.bank, first_held.issue_cycle));
+    end
+    if (held_before_reach != 0) begin
+      fail($sformatf("bank %0d holds %0d lines that a survivor back-invalidated before the walk can have reached their set, the first %h by bank %0d at cycle %0d",
+                     g, held_before_reach, first_early.addr, first_early.bank, first_early.issue_cycle));
     end
 
     section("every line at its home, the survivors' copies swept");
@@ -2483,12 +2540,13 @@ module hsf_top_tb;
     loose_bank.delete();
     loose_presence.delete();
     loose_state.delete();
+    load_class = -1;
 
-    // The lines judged above are left out, because the model cannot say which bank 2 may still hold.
+    // The lines judged above are left out, because the model cannot say which of them bank g still holds.
     begin
       bit judged [logic [37:0]];
       logic [37:0] rest [$];
-      foreach (invalidated[i]) judged[invalidated[i]] = 1;
+      foreach (class_victims[i]) judged[class_victims[i].addr] = 1;
       foreach (lines[i]) if (!judged.exists(lines[i])) rest.push_back(lines[i]);
       check_lines(rest);
     end
@@ -3579,11 +3637,6 @@ module hsf_top_tb;
     regulator_reset_cycle = 0;
     load_class = -1;
     rehome_cycle = FAR;
-    load_walk_cycle = FAR;
-    load_close_cycle = FAR;
-    class_bi_after_rehome = 0;
-    class_bi_after_walk = 0;
-    class_bi_after_close = 0;
     rst_low_count = 0;
     rst_release_cycle = -1000;
     reg_rst_low_count = 0;
@@ -3648,7 +3701,6 @@ module hsf_top_tb;
       "dual": test_dual();
       "walk": test_walk();
       "rejoin": test_rejoin();
-      "rejoin_load": test_rejoin_load();
       "review": test_review();
       "cases": begin
         -> cases_start;
