@@ -448,7 +448,6 @@ as it stands.
        the walk write, but the sweep after the close still takes about 5,500
        cycles under this load, and copies offered while a survivor's victim
        port is busy are still back-invalidated.
-     - ``+test=rejoin_load``
-     - open: the interrupt comes about 9,200 cycles after the walk write and
-       57 to 78 copied lines are back-invalidated, so the run fails and is
-       left out of the sign-off list
+     - ``+test=rejoin``
+     - open: 57 to 78 copied lines are back-invalidated, printed as over the
+       limit (``+strict_copies`` fails on them)
