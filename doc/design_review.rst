@@ -444,10 +444,10 @@ as it stands.
      - A survivor's victim of a line that the walk copied before the eviction
        is completed without a back-invalidation once the copy is safe, and
        the close no longer waits for such victims (*Hornbeam-SF
-       specification*, Rejoin). The epoch now closes about 3,700 cycles after
+       specification*, Rejoin). The epoch now closes 3,630 to 3,812 cycles after
        the walk write, but the sweep after the close still takes about 5,500
        cycles under this load, and copies offered while a survivor's victim
        port is busy are still back-invalidated.
      - ``+test=rejoin``
-     - open: 57 to 78 copied lines are back-invalidated, printed as over the
+     - open: 49 to 67 copied lines are back-invalidated (seeds 1 to 3), printed as over the
        limit (``+strict_copies`` fails on them)

@@ -373,8 +373,8 @@ victim offered later from one of those sets was evicted after its set was
 read, and is a copy. A victim of class g from any other set is
 back-invalidated and tracked for the close. Under steady allocating load a
 survivor's port is seldom idle, so many copies are offered before such a
-moment and are back-invalidated as well (57 to 78 lines of bank 2 in
-``+test=rejoin_load``, seeds 1 to 4).
+moment and are back-invalidated as well (49 to 67 lines of bank 2 in
+``+test=rejoin``, seeds 1 to 3).
 
 A copy is given up only once it is safe. Bank g may have read a set before the
 insert of the line and sent a secondary lookup that has not yet reached the
