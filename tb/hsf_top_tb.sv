@@ -2777,13 +2777,14 @@ module hsf_top_tb;
         "has": good = (r.got.presence & 16'(value.atohex())) == 16'(value.atohex());
         "state": good = (value == "invalid" && r.got.state == ST_INVALID) || (value == "shared" && r.got.state == ST_SHARED) || (value == "unique" && r.got.state == ST_UNIQUE);
         "latency": good = r.response_cycle - r.accept_cycle == longint'(value.atoi());
+        "within": good = r.response_cycle - r.accept_cycle <= longint'(value.atoi());
         default: begin
           fail({"unknown expectation ", key});
           good = 1;
         end
       endcase
       if (!good) begin
-        if (key == "latency") fail($sformatf("expected %s, answered in %0d cycles: %s", words[i], r.response_cycle - r.accept_cycle, where));
+        if (key == "latency" || key == "within") fail($sformatf("expected %s, answered in %0d cycles: %s", words[i], r.response_cycle - r.accept_cycle, where));
         else fail($sformatf("expected %s: %s", words[i], where));
       end
     end
