@@ -295,6 +295,140 @@ listed:
        sweep order) and 104 (``hsf_bank_fifo.sv:82``, the
        write-pointer compare of an entry's clock gate inverted)
 
-Survivors 12 and 104 of the top and 97 of the bank are new on this RTL
-and have not been examined; they need better tests. The percentages were not
-printed by this run.
+The percentages were not printed by that run. The bank's check was then run
+again on the same RTL, ``signoff run signoff/hsf_bank.toml --only mutants -j 2
+-v``, and listed the same six survivors:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1129 s
+           pass all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+           pass control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+           note: survivor 15 (all): rtl/hsf_bank_inject.sv:34: u_inject.drain stuck at 1 in 'armed & drain', in the logic of u_inject.done
+           note: survivor 24 (all): rtl/hsf_sram_256x128.sv:44: g_sram[2].u_sram.bist_en_seen stuck at 1
+           note: survivor 28 (all): rtl/hsf_bank_update.sv:292: bit 29 of the value after 'if (victim_way[w]) begin' stuck at 0 in 'victim_entry | r4_code[w][ENTRY_W-1:0]', in the logic of u_update.victim_addr (Yosys's $or, pin A, bit 29 of 46)
+           note: survivor 97 (control): rtl/hsf_bank_rspq.sv:330: 'late_tag[b * RSPQ_W +: RSPQ_W] == RSPQ_W'(i)' stuck at 0, in the logic of u_rspq.g_entry[0].match
+           note: survivor 98 (control): rtl/hsf_bank_update.sv:399: '|r4_corrected' stuck at 1, in the logic of u_update.wb_write_early
+           note: survivor 106 (control): rtl/hsf_bank.sv:791: u_wbuf.empty stuck at 1 in 'ctl_idle <= run', in the logic of ctl_idle
+
+Each new case was run on the bench that this check built, with and without
+``+signoff_mutant=N``, from the checkout (Verilator, ``+test=cases
++case=FILE``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Survivor
+     - Outcome
+   * - bank 15
+     - Killed by ``inject_armed.txt``. The mutant reports the fault as
+       written in the cycle after the arm, so ``ECC_INJECT`` reads
+       ``00100303`` 200 cycles after it was armed in an idle bank, against
+       the interface's rule that the arm bit clears once the fault is
+       written.
+   * - bank 24
+     - Killed by ``bist_after_inverted.txt``. The fail bit of macro 2 is no
+       longer cleared when a BIST run starts, so a normal run after an
+       inverted one reads ``80004444`` in place of ``80000000``.
+   * - bank 28
+     - Equivalent, by reading, not proved. Pin A of that OR is what the
+       loop has gathered from the ways before way w, and its result is used
+       only when ``victim_way[w]`` is set. ``victim_way`` comes from
+       ``first_way`` and has one bit set, so pin A is zero whenever the
+       result is used, and no bit of it can change a victim's address.
+   * - bank 97
+     - Not killed, and still open. ``merge_after_wrap.txt`` no longer
+       catches it: with the new slot order a secondary lookup goes ahead of
+       the busy survivor's write-backs, so the first lookup is no longer
+       held long enough for the second one's result to overtake it. Scratch
+       copies of the case's first round with slice 3 held back 0 to 20
+       cycles, with the idle survivor at bank 0 or bank 1 in place of bank
+       2, with the same pair sent from bank 0's slice during bank 0's rejoin
+       (idle survivor bank 3), and with the busy survivor's ADDs aimed at
+       the first lookup's own set, all passed with the mutant.
+   * - bank 98
+     - Equivalent. ``wb_write_early`` only opens the clock gates of the
+       write buffer's entries, and an entry loads only when ``write_valid``
+       selects it, so opening the gates at every R4 request changes no
+       stored word. The command proved it equivalent on ``4653fcc``.
+   * - bank 106
+     - Equivalent at the ports, by reading, not proved. With nothing in
+       R1 to R4 no read takes the slot, so the buffer writes its last word
+       in the cycle after R4 and is empty one cycle later. The top acts on
+       ``ctl_idle`` only after four idle edges in a row, so the mutant's
+       earlier idle edges never move a decision past a buffered word.
+   * - top 12
+     - Equivalent with ``test_mode`` low, as in every functional mode. The
+       clamp already holds ``bank_ready`` low while the bank is isolated.
+       ``tests/formal/inject_clamp.sby`` proves it, and was not rerun here.
+   * - top 104
+     - Not killed, and still open. With the compare of one entry's clock
+       gate inverted, that entry of one bank input FIFO loads on every
+       arrival but its own, so a request kept there is replaced by the one
+       that arrived before it. Which FIFO and entry the draw hit was not
+       read, because the top's mutant check was still running when this was
+       written, and the draw's own run of ``review`` with the new cases
+       still passed. A scratch copy that inverts each entry of each bank's
+       secondary-lookup FIFO in turn stops on the RTL's own assertions,
+       which the command's mutants leave out, so it does not show what the
+       bench alone catches.
+
+The slot rules at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four slot rules that the pipeline model gained with the new arbitration
+were each broken in a scratch copy of ``hsf_bank_slot.sv``, and the bench
+was built there (Verilator, the cell models written out by hand):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 16 16 16
+
+   * - Rule broken
+     - Case
+     - Case, broken
+     - ``+test=walk``, broken
+     - Case, RTL
+   * - ``RULE_DRAIN_FIRST`` (``drain_first`` held at 0)
+     - ``drain_first.txt``
+     - fails, no rebuild interrupt in 30,000 cycles
+     - passes
+     - passes, 1,687 cycles
+   * - ``RULE_READS_PASS_FULL`` (every read held while the buffer is full)
+     - ``reads_pass_full.txt``
+     - fails, 5 dual lookups in 11 cycles
+     - fails, own lines in 7, dual in 11 and 12
+     - passes
+   * - ``RULE_WALKER_LOSSES`` (count in every waiting cycle)
+     - none
+     - ``reads_pass_full.txt`` passes
+     - passes
+     -
+   * - both of the last two (the slot arbiter before ``9187555``)
+     - ``reads_pass_full.txt``
+     - fails, 5 errors
+     - fails
+     - passes
+
+``drain_first.txt`` passes on the arbiter before ``9187555``, which held every
+read while the buffer was full and so always gave it its write.
+``RULE_ONE_COMMAND_KIND`` cannot be broken from the ports, because in one walk
+the walker exports from some banks and inserts into others. The counterexample
+of ``RULE_WALKER_LOSSES`` needs a lone LOOKUP at R1 in the cycle in which an
+insert to its set becomes eligible after waiting for an entry, and no case
+was found that meets that cycle, so that rule stays without a test at the
+ports.
+
+The bench with all the new cases, ``signoff run signoff/hsf_top.toml --only
+lock,design,bench -j 1`` from the checkout, passed:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 13 s
+   PASS  bench        17 of 17 items passed, 436 s
+           note: the runs took 61 s in all; over 40 s makes gatesim and mutants slow
+
+The ``review`` run took 17.9 s. Coverage, gate-level simulation, ``make
+formal`` and the model checks were not run, and neither level's mutant check
+was run again with the new cases in place.
