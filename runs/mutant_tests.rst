@@ -295,7 +295,10 @@ listed:
        sweep order) and 104 (``hsf_bank_fifo.sv:82``, the
        write-pointer compare of an entry's clock gate inverted)
 
-The percentages were not printed by that run. The bank's check was then run
+The percentages were not printed by that run. The top's check, run again on
+the same RTL (``-j 2 -v``, 1910 s, 27 of 30 and 17 of 20 caught), listed
+survivors 3, 12, 20, 92, 96 and 104, with 104 at ``u_bank2.u_lookup_fifo``
+entry 2. The bank's check was then run
 again on the same RTL, ``signoff run signoff/hsf_bank.toml --only mutants -j 2
 -v``, and listed the same six survivors:
 
@@ -363,16 +366,15 @@ Each new case was run on the bench that this check built, with and without
        clamp already holds ``bank_ready`` low while the bank is isolated.
        ``tests/formal/inject_clamp.sby`` proves it, and was not rerun here.
    * - top 104
-     - Not killed, and still open. With the compare of one entry's clock
-       gate inverted, that entry of one bank input FIFO loads on every
-       arrival but its own, so a request kept there is replaced by the one
-       that arrived before it. Which FIFO and entry the draw hit was not
-       read, because the top's mutant check was still running when this was
-       written, and the draw's own run of ``review`` with the new cases
-       still passed. A scratch copy that inverts each entry of each bank's
-       secondary-lookup FIFO in turn stops on the RTL's own assertions,
-       which the command's mutants leave out, so it does not show what the
-       bench alone catches.
+     - Killed by ``lookup_fifo_stored.txt``. The mutant inverts the compare
+       of entry 2 of bank 2's secondary-lookup FIFO, which then loads on
+       every arrival but its own, so a lookup kept there is replaced by the
+       one that arrived before it. The case makes secondary lookups wait in
+       each survivor's FIFO behind ADDs to their set, and on the top's
+       mutant bench with ``+signoff_mutant=104`` a dual lookup of a line
+       held by agent 11 reports agent 10 (``holders 0800 not all
+       reported``, ``BENCH FAIL``). The draw's own run of ``review``, with
+       the other new cases, had passed.
 
 The slot rules at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -420,15 +422,16 @@ insert to its set becomes eligible after waiting for an entry, and no case
 was found that meets that cycle, so that rule stays without a test at the
 ports.
 
-The bench with all the new cases, ``signoff run signoff/hsf_top.toml --only
-lock,design,bench -j 1`` from the checkout, passed:
+The bench with all five new cases, ``signoff run signoff/hsf_top.toml --only
+lock,design,bench -j 3`` from the checkout, passed:
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 13 s
-   PASS  bench        17 of 17 items passed, 436 s
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        17 of 17 items passed, 271 s
            note: the runs took 61 s in all; over 40 s makes gatesim and mutants slow
 
-The ``review`` run took 17.9 s. Coverage, gate-level simulation, ``make
-formal`` and the model checks were not run, and neither level's mutant check
-was run again with the new cases in place.
+The ``review`` run took 18.5 s. Coverage, gate-level simulation, ``make
+formal`` and the model checks were not run. Neither level's mutant check was
+run again after ``lookup_fifo_stored.txt`` was added, so the bars' figures
+above do not yet count the kills of 15, 24 and 104.
