@@ -435,3 +435,27 @@ The ``review`` run took 18.5 s. Coverage, gate-level simulation, ``make
 formal`` and the model checks were not run. Neither level's mutant check was
 run again after ``lookup_fifo_stored.txt`` was added, so the bars' figures
 above do not yet count the kills of 15, 24 and 104.
+
+Draws with the rejoin's copy fence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The copy fence (``hsf_top_fence.sv``) changes the top's draw again. ``.ci/run``
+on a clean clone of commit 1ce4169, with an empty ``HOME``, passed both
+mutant checks with these cases in (bank 1056 s, top 1285 s). Its survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Level
+     - Survivors
+   * - bank
+     - 28, 97, 98 and 106, as above. 15 and 24 are caught.
+   * - top
+     - 3 (``hsf_bank_rspq.sv:198``), 12 (``hsf_top_ctrl.sv:630``), 21
+       (``hsf_bank_read.sv:64``, the R3 request's sweep pass, numbered 20
+       in the draw before), 92 (``hsf_bank_rspq.sv:163``) and 96
+       (``hsf_bank.sv:791``). 104 is caught.
+
+The run printed no percentages. The new file draws no survivor. The
+bench's runs took 79 s in all, ``rejoin`` with its loaded part among them.
