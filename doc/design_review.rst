@@ -429,7 +429,11 @@ as it stands.
      - None yet. Meeting the limits for every bank needs a survivor that
        inserts several entries of one set with one read and one slot, takes
        several victims a cycle into its victim table and offers a victim
-       every cycle (*Hornbeam-SF specification*, Rebuild time).
+       every cycle (*Hornbeam-SF specification*, Rebuild time). A probe of
+       that design met both limits in the bench (2,275 and 2,337 cycles),
+       but its bank has 62,586 cells at synthesis against 35,368, more than
+       the outline holds, and misses setup by about 450 ps before wires
+       (``runs/rebuild_one_class.rst``), so it is not merged.
      - ``+test=rebuild_idle`` and ``+test=rebuild_loaded``, one-class parts,
        and the goals on their figures
      - open: both goals missed
