@@ -203,7 +203,9 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(HSF_REPORTS)/congestion_${stage}.rpt
+# Let the detailed route clear what overflow the new hold buffers leave. On the bank of bank-route-6 the first round's
+# 258 hold buffers left the incremental global route congested (GRT-0116), and the round stopped before any detailed route.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(HSF_REPORTS)/congestion_${stage}.rpt
 
 # Route the nets that an earlier try of this stage found with a pin without an access point (DRT-1231) again as
 # well; routed from scratch, they found one. A second route in the same session as the failed one left 3,109 markers that it never cleared.
