@@ -12,6 +12,7 @@ const
   RULE_READS_PASS_FULL: true;
   RULE_DRAIN_FIRST: true;
   RULE_ONE_COMMAND_KIND: true;
+  RULE_LONE_FIRST: true;
 
   BUFFER_DEPTH: 4;
   VICTIM_DEPTH: 2;
@@ -51,6 +52,7 @@ type
     kind: kind_t;
     set: set_t;
     answer: answer_t;
+    alone: boolean;
   end;
 
   -- The buffered copy of a word is always the newest. The macro copy is
@@ -80,6 +82,9 @@ var
   -- fixed for a run
   setup: setup_t;
   traffic: traffic_t;
+
+  -- cycles that the port has been empty, up to two
+  port_idle: 0 .. 2;
 
   -- cycles that the port's lone request and an eligible command have waited
   port_wait: wait_t;
@@ -242,6 +247,7 @@ begin
   undefine port.kind;
   undefine port.set;
   undefine port.answer;
+  undefine port.alone;
   port_wait := 0;
 end;
 
@@ -265,6 +271,7 @@ begin
   walker_wait := 0;
   command_wait := 0;
   drain_first := false;
+  port_idle := 2;
   setup := start_setup;
   if start_setup = SHARED_PORT then
     traffic := FREE;
@@ -296,6 +303,7 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
     slice_ok: boolean;
     command_ok: boolean;
     walker_first: boolean;
+    walker_turn: boolean;
     grant_slice: boolean;
     grant_command: boolean;
   begin
@@ -324,15 +332,19 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
     slice_ok := eligible(port.valid, port.kind, port.set);
     command_ok := eligible(command.valid, command.kind, command.set);
     walker_first := (walker_wait = 3);
-    grant_command := !blocked & command_ok & (walker_first | !slice_ok);
-    grant_slice := !blocked & slice_ok & !(walker_first & command_ok);
+    walker_turn := walker_first & command_ok;
+    if RULE_LONE_FIRST & slice_ok & port.alone & port.kind = LOOKUP then
+      walker_turn := false;
+    end;
+    grant_command := !blocked & command_ok & (walker_turn | !slice_ok);
+    grant_slice := !blocked & slice_ok & !walker_turn;
 
     -- Check the bounds of the slot rules
     if urgent & drain_first & (grant_slice | grant_command) then
       error "a full write buffer gave two slots in a row to reads";
     end;
-    if command_ok & grant_slice & walker_first then
-      error "an eligible walker command lost a fourth slot to a read";
+    if command_ok & grant_slice & walker_first & !(port.alone & port.kind = LOOKUP) then
+      error "an eligible walker command lost a fourth slot to a queued read";
     end;
     if grant_command then
       command_wait := 0;
@@ -347,13 +359,20 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
     if grant_command then
       walker_wait := 0;
     elsif RULE_WALKER_LOSSES then
-      if command_ok & grant_slice then
+      if command_ok & grant_slice & !walker_first then
         walker_wait := walker_wait + 1;
       end;
     elsif command.valid & !walker_first then
       walker_wait := walker_wait + 1;
     end;
     drain_first := urgent & (grant_slice | grant_command);
+
+    -- Count the cycles in which the port is empty
+    if port.valid then
+      port_idle := 0;
+    elsif port_idle < 2 then
+      port_idle := port_idle + 1;
+    end;
 
     clear_stage(next);
     if grant_command then
@@ -380,11 +399,8 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
 
     -- Time the waits of a lone LOOKUP
     if port.valid & traffic != FREE & port.kind = LOOKUP then
-      if traffic = LONE_LOOKUPS & port_wait = 1 then
-        error "a lone LOOKUP after lone LOOKUPs waited two cycles at R1";
-      end;
-      if port_wait = 2 then
-        error "a lone LOOKUP waited three cycles at R1";
+      if port_wait = 1 then
+        error "a lone LOOKUP waited two cycles at R1";
       end;
       port_wait := port_wait + 1;
     end;
@@ -484,6 +500,7 @@ ruleset k: kind_t; s: set_t; a: answer_t do
     port.kind := k;
     port.set := s;
     port.answer := a;
+    port.alone := (port_idle = 2);
     port_wait := 0;
   end;
 end;

@@ -116,6 +116,11 @@ module hsf_bank_slot
   logic               command_poison;
   logic [1:0]         walker_wait;
   logic               walker_first;
+  logic               walker_turn;
+  logic               slice_alone;
+  logic               lookup_alone;
+  logic               slice_empty;
+  logic               lookup_empty;
   logic               drain_first;
   logic               grant_slice;
   logic               grant_lookup;
@@ -179,11 +184,17 @@ module hsf_bank_slot
 
   // Slot priority. A full write buffer holds back only the requests that must
   // reserve an entry. A read that reserves nothing may go ahead of its drain
-  // once, and drain_first then gives the drain the next slot.
+  // once, and drain_first then gives the drain the next slot. The walker's
+  // turn never takes the slot of a lone LOOKUP or secondary lookup, which can
+  // also wait one cycle behind the command's write to its set, and the two
+  // together would exceed the latency limit. It still goes ahead of lone
+  // changing requests, which could otherwise take every victim-table entry
+  // that a waiting insert needs.
   assign walker_first = (walker_wait == 2'd3);
-  assign grant_command = ~drain_first & command_ok & (walker_first | (~lookup_ok & ~slice_ok));
-  assign grant_lookup = ~drain_first & lookup_ok & ~(walker_first & command_ok);
-  assign grant_slice = ~drain_first & slice_ok & ~lookup_ok & ~(walker_first & command_ok);
+  assign walker_turn = walker_first & command_ok & ~(lookup_ok & lookup_alone) & ~(slice_ok & slice_alone & ~slice_changing);
+  assign grant_command = ~drain_first & command_ok & (walker_turn | (~lookup_ok & ~slice_ok));
+  assign grant_lookup = ~drain_first & lookup_ok & ~walker_turn;
+  assign grant_slice = ~drain_first & slice_ok & ~lookup_ok & ~walker_turn;
   assign read = grant_command | grant_lookup | grant_slice;
   assign drain = run & wb_pending & ~read;
 
@@ -205,8 +216,8 @@ module hsf_bank_slot
 
   // Walker fairness and sweep passes. Count only the slots that an eligible
   // command loses to another read, so that a command held by its own set
-  // conflict or reservation cannot later take a lone request's slot. No other
-  // read is granted at a count of 3, so the count cannot wrap.
+  // conflict or reservation cannot later take a lone request's slot. The
+  // count stops at 3, where only a lone request still goes ahead.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walker_wait <= 2'd0;
@@ -215,13 +226,31 @@ module hsf_bank_slot
     end else begin
       if (grant_command) begin
         walker_wait <= 2'd0;
-      end else if (command_ok & read) begin
+      end else if (command_ok & read & ~walker_first) begin
         walker_wait <= walker_wait + 2'd1;
       end
       drain_first <= wb_urgent & read;
       if (grant_command & command_sweep) begin
         sweep_pass <= sweep_last ? '0 : sweep_pass + 1'b1;
       end
+    end
+  end
+
+  // A request is alone when it reached a port that had been empty for two
+  // cycles, until it is granted. One queued behind a granted request is not.
+  // A lone lookup reserves nothing, so the command that it passes is still
+  // eligible in the next cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_empty <= 1'b1;
+      lookup_empty <= 1'b1;
+      slice_alone <= 1'b1;
+      lookup_alone <= 1'b1;
+    end else begin
+      slice_empty <= ~slice_valid;
+      lookup_empty <= ~lookup_valid;
+      slice_alone <= slice_valid ? (slice_alone & ~grant_slice) : slice_empty;
+      lookup_alone <= lookup_valid ? (lookup_alone & ~grant_lookup) : lookup_empty;
     end
   end
 
@@ -272,9 +301,9 @@ module hsf_bank_slot
 
   // macro pins
   always_comb begin
-    if (lookup_ok & ~(walker_first & command_ok)) begin
+    if (lookup_ok & ~walker_turn) begin
       read_set = lookup_set;
-    end else if (slice_ok & ~(walker_first & command_ok)) begin
+    end else if (slice_ok & ~walker_turn) begin
       read_set = slice_set;
     end else begin
       read_set = command_set;
