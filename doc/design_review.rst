@@ -411,9 +411,11 @@ as it stands.
      - medium
      - The walker counts only the slots that its eligible command loses to
        other reads. A read that reserves nothing goes ahead of a full write
-       buffer once, and the buffer writes in the next slot. A lone LOOKUP
-       then waits at most one cycle, and at most two after lone changing
-       requests (*Hornbeam-SF specification*, Bank pipeline).
+       buffer once, and the buffer writes in the next slot. The walker's
+       turn never takes the slot of a lone LOOKUP or secondary lookup, also
+       after lone changing requests that took the victim-table entries its
+       insert waited for. A lone LOOKUP then waits at most one cycle
+       (*Hornbeam-SF specification*, Bank pipeline).
      - ``make model`` (the pipeline model's lone traffic, the write-back and
        the walker's share), and the latency figures of the bench with lone
        LOOKUPs during both walks

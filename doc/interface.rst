@@ -163,15 +163,13 @@ and 1 in the response register.
 
 During a rebuild or rejoin walk the walker's commands share the bank's cycles
 but are not contention. A LOOKUP that reaches its bank alone, after the
-answer to the request before it, waits at most one cycle more when the
-requests before it came in the same way, for example behind an insert to its
-set as behind an ADD. It is then answered in at most 6 cycles, or at most 10
-when its line is migrating. The walker takes a cycle of its own once other
-requests have gone ahead of one of its commands three times while the
-command could go. When changing requests come alone between the LOOKUPs,
-that turn can fall on a LOOKUP and be followed by the wait behind an insert
-to its set, so the LOOKUP is answered in 7 cycles, or 11 when its line is
-migrating. A changing request during a walk can also wait for a write-buffer
+answer to the request before it, waits at most one cycle more, for example
+behind an insert to its set as behind an ADD. It is then answered in at most
+6 cycles, or at most 10 when its line is migrating. The walker takes a cycle
+of its own once other requests have gone ahead of one of its commands three
+times while the command could go, but never the cycle of such a lone
+LOOKUP. It does take that of a lone ADD, OWN or REMOVE, which is then
+answered one cycle later. A changing request during a walk can also wait for a write-buffer
 entry that the walker's inserts hold, and an allocating one for a
 victim-table entry.
 

@@ -133,7 +133,8 @@ fixed priority to the first of these that is eligible:
 2. the write buffer, in the cycle after a read went ahead of it while it was
    full,
 3. a walker command (insert, export or sweep) that has lost three slots to
-   secondary lookups and slice requests since its last grant,
+   secondary lookups and slice requests since its last grant, unless the
+   secondary lookup or a slice LOOKUP is alone (see below),
 4. secondary lookups,
 5. the slice port,
 6. walker commands,
@@ -151,33 +152,37 @@ The walker's count goes up only in a cycle in which its command is eligible
 and a secondary lookup or slice request takes the slot, and it is cleared
 when the command is granted. A command that waits for its own set, a
 reservation or the export engine therefore never takes a later request's
-slot for those cycles.
+slot for those cycles. The count stops at 3.
+
+A request is alone when it reaches a port that has been empty for the two
+cycles before, and it stays alone until it is granted. The walker's turn
+never takes the slot of a lone secondary lookup or slice LOOKUP, because
+such a lookup can also wait one cycle behind the command's write to its set.
+A lone lookup reserves nothing, so the command is still eligible in the next
+cycle. Lone ADD, OWN and REMOVE requests do yield to the turn, since they can
+take the victim-table and write-buffer entries that a waiting insert needs,
+and lone ADDs that arrive just as an entry is freed would otherwise hold an
+insert back for as long as they come.
 
 Each rule has a worst case, and the pipeline model checks all three (see
 `Protocol models`_):
 
 - A full write buffer writes a word within two slots, however many reads
   arrive.
-- An eligible walker command loses at most three slots to other reads before
-  it is granted. The write-backs of a full buffer can take up to four more of
-  the slots in which it is eligible, so it is granted within eight such
-  slots. The cycles in which it is not eligible do not count.
+- An eligible walker command loses at most three slots to queued reads
+  before it is granted, and a lone lookup can take one more. The write-backs
+  of a full buffer can take up to four of the slots in which it is eligible,
+  so it is granted within eight such slots. The cycles in which it is not
+  eligible do not count.
 - A LOOKUP or secondary lookup that reaches its bank alone, after the answer
-  to the request before it, waits at R1 at most one cycle during a walk if
-  the requests before it came in the same way. The cycle is the hold behind
-  an insert or sweep to its set, or the write-back after an export that went
-  ahead of a full buffer. It never meets both, because a bank receives either
-  inserts or exports in one walk. It never meets the walker's turn either,
-  because a command that loses its slot to such a lookup is granted before
-  the next one arrives.
+  to the request before it, waits at R1 at most one cycle during a walk,
+  whatever requests came before it. The cycle is the hold behind an insert or
+  sweep to its set, or the write-back after an export that went ahead of a
+  full buffer. It never meets both, because a bank receives either inserts or
+  exports in one walk, and it never meets the walker's turn.
 
 A LOOKUP therefore meets the limit of 6 cycles during a walk, and a dual
-lookup the limit of 10 (see `Rebuild and dual lookup`_). Changing requests
-that come alone among the LOOKUPs can take three slots from an eligible
-insert. The walker's turn can then fall on a LOOKUP to the set of that
-insert, which waits one cycle for the turn and one behind the insert. Two
-cycles is the longest wait of a LOOKUP at R1 that the model finds among
-requests that come alone.
+lookup the limit of 10 (see `Rebuild and dual lookup`_).
 
 Write buffer and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1126,8 +1131,9 @@ buffer and its forwarding, a two-entry victim table with its reservation, the
 secondary port with two answering banks, the epoch close, and the slot order
 with the walker's count. It holds only the stalls and bypasses described on
 this page. The worst cases of the slot rules in `Bank pipeline`_ are its
-findings, and so is the rule that a bank receives either inserts or exports
-in one walk, without which a lone LOOKUP could wait two cycles.
+findings, and so are the rule that a bank receives either inserts or exports
+in one walk and the rule that the walker's turn passes a lone lookup, without
+either of which a lone LOOKUP could wait two cycles.
 
 Neither model holds the ECC datapath, BIST, the timing of the power
 sequencer or a fourth bank. Each counterexample that the models give becomes
