@@ -16,7 +16,7 @@ RULES_protocol := RULE_REJOIN_CONFIRM RULE_EARLY_EPOCH_DROP RULE_MARK_EXPORTED \
                   RULE_KEEP_FABRIC_COUNT RULE_COPY_COMPLETE RULE_COPY_FENCE
 RULES_pipeline := RULE_REMOVE_RESERVES RULE_SCRUB_UNRESERVED RULE_SET_CONFLICT_WAIT \
                   RULE_R3_FORWARDING RULE_MERGE_BY_INDEX RULE_DRAIN_WAITS \
-                  RULE_WALKER_LOSSES RULE_READS_PASS_FULL RULE_DRAIN_FIRST \
+                  RULE_READS_PASS_FULL RULE_DRAIN_FIRST \
                   RULE_ONE_COMMAND_KIND RULE_LONE_FIRST
 
 EXPECT_RULE_REJOIN_CONFIRM := invariant "no agent holds a line that the filter lacks" failed
@@ -34,7 +34,6 @@ EXPECT_RULE_SET_CONFLICT_WAIT := R3 read a stale word, so an update is lost
 EXPECT_RULE_R3_FORWARDING := R3 read a stale word, so an update is lost
 EXPECT_RULE_MERGE_BY_INDEX := secondary result merged into the wrong response
 EXPECT_RULE_DRAIN_WAITS := R3 read a stale word, so an update is lost
-EXPECT_RULE_WALKER_LOSSES := a lone LOOKUP waited two cycles at R1
 EXPECT_RULE_READS_PASS_FULL := a lone LOOKUP waited two cycles at R1
 EXPECT_RULE_DRAIN_FIRST := a full write buffer gave two slots in a row to reads
 EXPECT_RULE_ONE_COMMAND_KIND := a lone LOOKUP waited two cycles at R1

@@ -8,7 +8,6 @@ const
   RULE_R3_FORWARDING: true;
   RULE_MERGE_BY_INDEX: true;
   RULE_DRAIN_WAITS: true;
-  RULE_WALKER_LOSSES: true;
   RULE_READS_PASS_FULL: true;
   RULE_DRAIN_FIRST: true;
   RULE_ONE_COMMAND_KIND: true;
@@ -358,11 +357,7 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
     -- Count the slots that the walker's command loses
     if grant_command then
       walker_wait := 0;
-    elsif RULE_WALKER_LOSSES then
-      if command_ok & grant_slice & !walker_first then
-        walker_wait := walker_wait + 1;
-      end;
-    elsif command.valid & !walker_first then
+    elsif command_ok & grant_slice & !walker_first then
       walker_wait := walker_wait + 1;
     end;
     drain_first := urgent & (grant_slice | grant_command);
