@@ -249,6 +249,8 @@ module hsf_top_tb;
   longint bi_issued;
   longint last_bi_cycle;
   longint bi_completed;
+  longint last_done_cycle;
+  longint fabric_pulses [$];
 
   // power regulator
   int regulator_delay;
@@ -626,6 +628,7 @@ module hsf_top_tb;
     e = fabric_queue.pop_front();
     bi_outstanding--;
     bi_completed++;
+    last_done_cycle = cycle;
     if (e.victim != null) begin
       model.complete(e.victim, cycle);
       if (truth.exists(e.addr)) truth[e.addr] &= ~e.victim.presence;
@@ -851,6 +854,12 @@ module hsf_top_tb;
       hsf_fabric_entry e;
       e = fabric_queue[0];
       if (cycle >= e.due_cycle && !fabric_hold && !(e.bank >= 0 && fabric_hold_bank[e.bank])) fab_bi_done <= 1'b1;
+
+      // complete one on a chosen edge, even while the others are held
+      if (fabric_pulses.size() > 0 && cycle + 1 >= fabric_pulses[0]) begin
+        fab_bi_done <= 1'b1;
+        void'(fabric_pulses.pop_front());
+      end
     end
 
     for (int b = 0; b < 4; b++) begin
@@ -2030,6 +2039,7 @@ module hsf_top_tb;
       check_lines(sample);
     end
     section($sformatf("%0d dual lookups measured, %0d of those during walks not answered in 9 cycles", dual_measured, dual_not_nine));
+    walker_turns();
     test_walk();
   endtask
 
@@ -2121,9 +2131,241 @@ module hsf_top_tb;
 
   task automatic test_walk();
     for (int g = 0; g < 4; g++) walk_latency(g);
+    latency_figures();
+  endtask
+
+  function automatic void latency_figures();
     section($sformatf("%0d lookups of survivors' own lines and %0d dual lookups measured", lookups_measured, dual_measured));
     $display("FIGURE lookup_latency_cycles %0d", lookup_latency_max);
     $display("FIGURE dual_lookup_latency_cycles %0d", dual_latency_max);
+  endfunction
+
+  // lone LOOKUPs at the walker's turn, with the survivor's victim table full
+  localparam int TURN_SETS = 5;
+  localparam int TURN_FIRST_SETS = 64;
+  localparam int TURN_FIRST_OFFSET = -8;
+  localparam int TURN_LAST_OFFSET = 3;
+  localparam int TURN_DONE_AFTER_ADD = 6;
+  localparam int TURN_ADD_ANSWER = 14;
+  localparam int TURN_IDLE = 2;
+  localparam int TURN_SETTLE = 20;
+  localparam int TURN_ADD_PATIENCE = 40;
+  localparam int VICTIM_TABLE_ENTRIES = 32;
+
+  int turn_adds;
+
+  function automatic string offset_text(int offset);
+    if (offset == 0) return "on the edge of";
+    if (offset == -1) return "1 edge before";
+    if (offset == 1) return "1 edge after";
+    if (offset < 0) return $sformatf("%0d edges before", -offset);
+    return $sformatf("%0d edges after", offset);
+  endfunction
+
+  // a new line of bank s outside the sets that receive inserts
+  function automatic logic [37:0] turn_line(int s, int first_set);
+    int set;
+    do set = rng.below(256); while (set >= first_set && set < first_set + TURN_SETS);
+    return make_line(set, s);
+  endfunction
+
+  // send an ADD that must evict, and let the fabric complete one back-invalidation 6 edges after its acceptance
+  task automatic turn_add(int s, int first_set, output hsf_request r);
+    longint start;
+    start = cycle;
+    r = send(s, turn_line(s, first_set), rng.below(16), OP_ADD);
+    while (!r.accepted) begin
+      tick();
+      if (cycle - start > 1000) fatal($sformatf("slice %0d ADD %h not accepted in 1000 cycles", s, r.addr));
+    end
+    fabric_pulses.push_back(r.accept_cycle + TURN_DONE_AFTER_ADD);
+  endtask
+
+  // Wait for the ADD's answer. If the insert took the freed entry instead, the fabric completes one more, as it may.
+  task automatic turn_answer(hsf_request r);
+    longint start;
+    start = cycle;
+    while (!r.responded) begin
+      tick();
+      if (!r.responded && fabric_pulses.size() == 0 && cycle >= last_done_cycle + TURN_ADD_PATIENCE) begin
+        section($sformatf("ADD %h still waiting %0d cycles after the last completion: one more completion", r.addr, TURN_ADD_PATIENCE));
+        fabric_pulses.push_back(cycle + 1);
+      end
+      if (cycle - start > 3000) fatal($sformatf("slice %0d ADD %h not answered in 3000 cycles", r.slice, r.addr));
+    end
+    turn_adds++;
+  endtask
+
+  // rebuild of bank g into survivor s, whose sets are all full and whose victim table is full
+  task automatic walker_turn(int g, int s);
+    hsf_request r;
+    hsf_request probe;
+    logic [37:0] own [$];
+    logic [37:0] migrating [$];
+    logic [37:0] added_lines [$];
+    logic [37:0] choices [$];
+    logic [37:0] x;
+    bit reached_own [int];
+    bit reached_dual [int];
+    int first_set;
+    int index;
+    int set;
+    int limit;
+    int latency;
+    int actual;
+    bit alone;
+    bit waited;
+    string kind;
+    longint done_before;
+    longint planned;
+    longint start;
+    longint taken;
+
+    fresh_start();
+
+    // Take the first set from the start of the bank, so that the walk reaches it well within the 300 cycles.
+    first_set = rng.below(TURN_FIRST_SETS);
+    section($sformatf("walker's turn, bank %0d into bank %0d: bank %0d full, sets %0d to %0d of bank %0d with 8 lines each, all for bank %0d",
+                      g, s, s, first_set, first_set + TURN_SETS - 1, g, s));
+    fill(s, 0, 255, 8, s);
+    fill(g, first_set, first_set + TURN_SETS - 1, 8, g, 0, survivor_number(g, s));
+    drain(60000);
+    drain_victims();
+    own = pool[s];
+    migrating = pool[g];
+    fabric_latency = 16;
+    fabric_latency_max = 16;
+
+    section($sformatf("completions held: %0d ADDs at slice %0d, each into a full set", VICTIM_TABLE_ENTRIES, s));
+    fabric_hold = 1;
+    added_lines.delete();
+    for (int k = 0; k < VICTIM_TABLE_ENTRIES; k++) begin
+      r = send(s, turn_line(s, first_set), rng.below(16), OP_ADD);
+      added_lines.push_back(r.addr);
+      wait_response(r);
+    end
+    tick(8);
+    section($sformatf("%0d back-invalidations at the fabric, %0d victims of bank %0d open", bi_outstanding, model.victims_open[s], s));
+    if (bi_outstanding != FABRIC_CREDITS || model.victims_open[s] != VICTIM_TABLE_ENTRIES) begin
+      fail($sformatf("bench: %0d back-invalidations at the fabric and %0d victims of bank %0d, not %0d and %0d", bi_outstanding, model.victims_open[s], s,
+                     FABRIC_CREDITS, VICTIM_TABLE_ENTRIES));
+    end
+
+    // Follow bank s's lines but not its ways, because its ADDs and the inserts meet in an order that the bench leaves open.
+    loosen(s);
+    model.reset_bank(s);
+    foreach (migrating[i]) begin
+      int w;
+      x = migrating[i];
+      w = model.find_way(g, x[7:0], x[37:8]);
+      loose_bank[x] = s;
+      loose_presence[x] = model.entry[g][x[7:0]][w].presence;
+      loose_state[x] = model.entry[g][x[7:0]][w].state;
+    end
+
+    done_before = bi_completed;
+    turn_adds = 0;
+    start_rebuild(g, 0);
+    tick(300);
+    section($sformatf("300 cycles after the REBUILD write: each round 3 lone ADDs, then a lone LOOKUP with a completion %0d to %0d edges from its acceptance",
+                      TURN_FIRST_OFFSET, TURN_LAST_OFFSET));
+    walk_lone.delete();
+    walk_dual.delete();
+    for (int offset = TURN_FIRST_OFFSET; offset <= TURN_LAST_OFFSET; offset++) begin
+      for (int dual = 0; dual < 2; dual++) begin
+        // Every completion frees one entry, which an ADD or the waiting insert takes.
+        index = int'(bi_completed - done_before) - turn_adds;
+        if (index >= TURN_SETS * WAYS) begin
+          fail($sformatf("bench: all %0d inserts into bank %0d granted before the last round", TURN_SETS * WAYS, s));
+          break;
+        end
+        set = first_set + index / WAYS;
+        choices.delete();
+        if (dual) begin
+          foreach (migrating[i]) if (migrating[i][7:0] == set[7:0]) choices.push_back(migrating[i]);
+        end else begin
+          foreach (own[i]) if (own[i][7:0] == set[7:0]) choices.push_back(own[i]);
+        end
+        x = choices[rng.below(choices.size())];
+
+        probe = null;
+        for (int k = 0; k < 3; k++) begin
+          turn_add(s, first_set, r);
+          added_lines.push_back(r.addr);
+          if (k == 2 && offset < -TURN_IDLE) begin
+            // The completion comes before the ADD's answer, so the LOOKUP is placed from the ADD's usual latency.
+            planned = r.accept_cycle + TURN_ADD_ANSWER + TURN_IDLE + 1;
+            probe = send(s, x, 0, OP_LOOKUP, int'(planned - 1 - cycle), dual ? MEASURE_WALK_DUAL : MEASURE_WALK);
+            fabric_pulses.push_back(planned + offset);
+          end
+          turn_answer(r);
+          if (k == 2 && r.response_cycle - r.accept_cycle != TURN_ADD_ANSWER) begin
+            section($sformatf("third ADD answered in %0d cycles, not %0d", r.response_cycle - r.accept_cycle, TURN_ADD_ANSWER));
+          end
+          if (k < 2) tick(TURN_IDLE);
+        end
+        if (probe == null) begin
+          planned = r.response_cycle + TURN_IDLE + 1;
+          probe = send(s, x, 0, OP_LOOKUP, int'(planned - 1 - cycle), dual ? MEASURE_WALK_DUAL : MEASURE_WALK);
+          fabric_pulses.push_back(planned + offset);
+        end
+        wait_response(probe);
+        start = cycle;
+        while (fabric_pulses.size() != 0 || last_done_cycle < planned + offset) begin
+          tick();
+          if (cycle - start > 100) fatal("bench: the round's completion was not given");
+        end
+
+        latency = int'(probe.response_cycle - probe.accept_cycle);
+        actual = int'(last_done_cycle - probe.accept_cycle);
+        alone = probe.accept_cycle > r.response_cycle;
+        waited = r.response_cycle > r.accept_cycle + TURN_DONE_AFTER_ADD;
+        limit = dual ? 10 : 6;
+        if (dual) kind = "dual lookup of migrating line";
+        else kind = "LOOKUP of own line";
+        section($sformatf("%s %h in set %0d, completion %s its acceptance: %0d cycles", kind, x, set, offset_text(actual), latency));
+
+        // Judge only a LOOKUP after the third ADD's answer, and only when that ADD had to wait for a victim-table entry.
+        if (!alone) begin
+          section("that LOOKUP was accepted before the third ADD's answer, so it is not judged");
+        end else if (!waited) begin
+          section("the third ADD found a free victim-table entry, so that LOOKUP is not judged");
+        end else begin
+          if (dual) reached_dual[actual] = 1;
+          else reached_own[actual] = 1;
+          if (latency > limit) begin
+            fail($sformatf("walker's turn, rebuild of bank %0d: slice %0d %s %h answered in %0d cycles (limit %0d), completion %s its acceptance", g, s,
+                           kind, x, latency, limit, offset_text(actual)));
+          end
+        end
+        tick(TURN_SETTLE);
+      end
+    end
+    section($sformatf("walker's turn at bank %0d: lookups of own lines answered%s cycles, dual lookups%s cycles", s, spread(walk_lone), spread(walk_dual)));
+    walk_lone.delete();
+    walk_dual.delete();
+    for (int offset = TURN_FIRST_OFFSET; offset <= TURN_LAST_OFFSET; offset++) begin
+      if (!reached_own.exists(offset)) fail($sformatf("walker's turn: no lone LOOKUP of an own line had its completion %s its acceptance", offset_text(offset)));
+      if (!reached_dual.exists(offset)) fail($sformatf("walker's turn: no lone dual lookup had its completion %s its acceptance", offset_text(offset)));
+    end
+
+    section("completions released");
+    fabric_hold = 0;
+    finish_rebuild(g, 40000, taken);
+    wait_off(g);
+    choices.delete();
+    foreach (own[i]) if (own[i][7:0] >= first_set && own[i][7:0] < first_set + TURN_SETS) choices.push_back(own[i]);
+    check_lines(choices);
+    check_lines(migrating);
+    check_lines(added_lines);
+    tighten(s, 4'((1 << s) | (1 << g)));
+    loose_bank.delete();
+    loose_presence.delete();
+    loose_state.delete();
+  endtask
+
+  task automatic walker_turns();
+    for (int g = 0; g < 4; g++) walker_turn(g, survivor_bank(g, rng.below(3)));
   endtask
 
   // bursts of updates on migrating lines, at whichever slice homes them now
@@ -3638,6 +3880,7 @@ module hsf_top_tb;
     bi_issued = 0;
     last_bi_cycle = 0;
     bi_completed = 0;
+    last_done_cycle = 0;
     regulator_delay = 20;
     regulator_reset_cycle = 0;
     load_class = -1;
@@ -3705,6 +3948,10 @@ module hsf_top_tb;
       "rebuild_loaded": test_rebuild(1);
       "dual": test_dual();
       "walk": test_walk();
+      "walker_turn": begin
+        walker_turns();
+        latency_figures();
+      end
       "rejoin": test_rejoin();
       "review": test_review();
       "cases": begin
