@@ -72,3 +72,4 @@ bank-mutants-2,hsf_bank,RTL bench and mutant check (27 of 30 and 19 of 20 caught
 bank-route-5,hsf_bank,global route on the RTL of commit 45e2b47 (detailed route running at landing),-19.2,-231.4,-45.6,0,not run,,41496,bank_route_5.rst
 one-class-probe-1,hsf_bank,synthesis (insert groups on an unmerged branch; limits met in the bench; -449.6 ps before wires),-449.6,,,not run,not run,,62586,rebuild_one_class.rst
 bank-route-6,hsf_bank,detailed route (0 markers); first ECO round stopped on GRT-0116 then rerouting,-11.5,,-36.3,0,0,,41496,bank_route_6.rst
+one-class-probe-2,hsf_bank,synthesis (insert groups placed side by side; runs/probes/group_inserts_2.patch; limits met in the bench; -470.6 ps before wires),-470.6,-697000,,not run,not run,,51989,rebuild_one_class_2.rst
