@@ -73,3 +73,4 @@ bank-route-5,hsf_bank,global route on the RTL of commit 45e2b47 (detailed route 
 one-class-probe-1,hsf_bank,synthesis (insert groups on an unmerged branch; limits met in the bench; -449.6 ps before wires),-449.6,,,not run,not run,,62586,rebuild_one_class.rst
 bank-route-6,hsf_bank,detailed route (0 markers); first ECO round stopped on GRT-0116 then rerouting,-11.5,,-36.3,0,0,,41496,bank_route_6.rst
 one-class-probe-2,hsf_bank,synthesis (insert groups placed side by side; runs/probes/group_inserts_2.patch; limits met in the bench; -470.6 ps before wires),-470.6,-697000,,not run,not run,,51989,rebuild_one_class_2.rst
+bank-route-7,hsf_bank,detailed route (0 markers) on the RTL of 36343ff; first ECO round routing at landing,-28.8,,-21.3,0,0,,41251,bank_route_7.rst
