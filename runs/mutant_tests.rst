@@ -459,3 +459,34 @@ mutant checks with these cases in (bank 1056 s, top 1285 s). Its survivors:
 
 The run printed no percentages. The new file draws no survivor. The
 bench's runs took 79 s in all, ``rejoin`` with its loaded part among them.
+
+Draws with the walker's turn rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` on a clean clone of commit 36343ff, with an empty ``HOME``,
+passed both mutant checks (bank 975 s, top 1222 s). Its survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Level
+     - Survivors
+   * - bank
+     - 28, 97, 98 and 107 (``hsf_bank.sv:791``, numbered 106 in the draw
+       before), as above, and 100 (``hsf_bank_slot.sv:243``,
+       ``lookup_alone`` stuck at 0)
+   * - top
+     - 3, 12, 21, 92 and 96, as above, and 8 (``hsf_bank_slot.sv:244``,
+       ``lookup_alone`` held at 0 in bank 2)
+
+The two new survivors take the lone flag from the secondary-lookup port, so
+that the walker's turn may take the slot of a lone secondary lookup. The
+bench's walker's turn part tests a lone slice LOOKUP at a survivor whose
+insert waits, and a bank receives secondary lookups only while its walker
+commands are exports (bank g in a rebuild, the survivors in a rejoin).
+An export changes nothing, so the turn there adds one slot and no hold
+behind it, and a dual lookup stays within 10 cycles unless the export also
+goes ahead of a full write buffer. No port-level case that shows either
+mutant had been found at landing, so both stand as survivors without a
+test.
