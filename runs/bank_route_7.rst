@@ -36,9 +36,14 @@ the antenna check found 0 net and 0 pin violations.
 The first ECO round repaired hold within its margin but for one input
 register (``lookup_in_addr[24]``, -0.1 ps), and left setup at -6.6 ps
 (``u_rspq.rsp_presence[13]``, 12 endpoints). It then routed 1,714 nets
-again, 1,246 of them beside a changed cell. Its detailed route was in its
-first pass (1,433 markers at half way) at landing, so whether this round
-converges, and what the later rounds and sign-off give, is not known.
+again, 1,246 of them beside a changed cell. Its first detailed route ended
+its first pass with 3,417 markers and then stopped on a pin without an
+access point (``u_poison.marks[887]`` scan enable), whose net the stage notes
+for its next try. The second try ended its first pass with 4,410 markers and
+was still routing at landing, so whether this round converges, and what the
+later rounds and sign-off give, is not known. The first round's reroute is
+large for 83 buffers and 667 resized cells, and its scope (every net beside
+a changed cell) is the first thing to read before the next run.
 
 The stage databases stay on the machine only, and nothing of this run has
 been signed off.
