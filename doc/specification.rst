@@ -134,7 +134,7 @@ fixed priority to the first of these that is eligible:
    full,
 3. a walker command (insert, export or sweep) that has lost three slots to
    secondary lookups and slice requests since its last grant, unless the
-   secondary lookup or a slice LOOKUP is alone (see below),
+   turn spares the secondary lookup or slice LOOKUP (see below),
 4. secondary lookups,
 5. the slice port,
 6. walker commands,
@@ -145,8 +145,9 @@ cycle ahead of it, when it holds every reservation that it needs (see `Write
 buffer and forwarding`_) and, for an export, when the export engine is free.
 The write buffer is full when its words and the reservations of R2 to R4 take
 all four entries. While a full buffer still has a word to write, no request
-that needs an entry is eligible, but a read that reserves nothing (a LOOKUP, a
-secondary lookup or an export) is. It may go ahead of the write, once.
+that needs an entry is eligible, but a LOOKUP or a secondary lookup is. It
+may go ahead of the write, once. An export is not eligible then, so the
+walker never puts off a write-back into a lookup's slot.
 
 The walker's count goes up only in a cycle in which its command is eligible
 and a secondary lookup or slice request takes the slot, and it is cleared
@@ -154,32 +155,41 @@ when the command is granted. A command that waits for its own set, a
 reservation or the export engine therefore never takes a later request's
 slot for those cycles. The count stops at 3.
 
-A request is alone when it reaches a port that has been empty for the two
-cycles before, and it stays alone until it is granted. The walker's turn
-never takes the slot of a lone secondary lookup or slice LOOKUP, because
-such a lookup can also wait one cycle behind the command's write to its set.
-A lone lookup reserves nothing, so the command is still eligible in the next
-cycle. Lone ADD, OWN and REMOVE requests do yield to the turn, since they can
-take the victim-table and write-buffer entries that a waiting insert needs,
-and lone ADDs that arrive just as an entry is freed would otherwise hold an
-insert back for as long as they come.
+A lookup has one cycle of its latency limit to spare during a walk, and a
+dual lookup has one for both of its banks. The turn may take that cycle, and
+spares a lookup for which it would be the second:
+
+- a secondary lookup or slice LOOKUP to the set that an insert or sweep
+  writes, since the lookup would then also wait one cycle behind that write,
+- a secondary lookup whose primary lost a slot at R1 of its own bank. The
+  requesting bank sends this as ``late`` with the secondary lookup.
+
+The command is not eligible in a cycle in which it spares a lookup, and it
+takes the turn in the next cycle in which no such lookup is at R1. ADD, OWN
+and REMOVE requests always yield to the turn, since they can take the
+victim-table and write-buffer entries that a waiting insert needs, and ADDs
+that arrive just as an entry is freed would otherwise hold an insert back for
+as long as they come. A stream of lookups to the set of a waiting insert, one
+in every cycle, holds that insert back until it pauses.
 
 Each rule has a worst case, and the pipeline model checks all three (see
 `Protocol models`_):
 
 - A full write buffer writes a word within two slots, however many reads
   arrive.
-- An eligible walker command loses at most three slots to queued reads
-  before it is granted, and a lone lookup can take one more. The write-backs
-  of a full buffer can take up to four of the slots in which it is eligible,
-  so it is granted within eight such slots. The cycles in which it is not
-  eligible do not count.
-- A LOOKUP or secondary lookup that reaches its bank alone, after the answer
-  to the request before it, waits at R1 at most one cycle during a walk,
-  whatever requests came before it. The cycle is the hold behind an insert or
-  sweep to its set, or the write-back after an export that went ahead of a
-  full buffer. It never meets both, because a bank receives either inserts or
-  exports in one walk, and it never meets the walker's turn.
+- An eligible walker command loses at most three slots to other reads
+  before its turn. The write-backs of a full buffer can take up to four of
+  the slots in which it is eligible, so it is granted within eight such
+  slots. The cycles in which it is not eligible, or spares a lookup, do not
+  count.
+- A LOOKUP or secondary lookup that waits for no other request waits at R1
+  at most one cycle during a walk, also when it arrives right after another
+  request was granted. The cycle is the walker's turn or the hold behind an
+  insert or sweep to its set. A late secondary lookup does not wait at R1
+  for the walker at all. Another request makes a lookup wait when it is an
+  update of the lookup's set one cycle ahead, a read that put a full
+  buffer's write-back into the lookup's slot, or a request ahead of it in
+  its port or in a full response queue.
 
 A LOOKUP therefore meets the limit of 6 cycles during a walk, and a dual
 lookup the limit of 10 (see `Rebuild and dual lookup`_).
@@ -308,10 +318,11 @@ different banks never meet on one wire and need no ordering between them.
      - response at the port
 
 This gives 9 cycles against the limit of 10. During a walk the request can
-wait one cycle at R1 of bank 0 (see `Bank pipeline`_), and then takes 10.
-Bank g in a rebuild, and the survivor that answers in a rejoin, receive
-only exports from the walker, and with no other traffic they take the
-secondary lookup in its first cycle. Bank 0 holds its own result from
+wait one cycle at R1 of bank 0 or at R1 of bank 3, never both (see `Bank
+pipeline`_), and then takes 10. Bank g in a rebuild, and the survivor that
+answers in a rejoin, receive only exports from the walker, which change no
+set, so the only cycle that a secondary lookup can lose there is the turn,
+and only when its primary did not wait. Bank 0 holds its own result from
 cycle 4 in its response queue, and later responses wait behind it to keep
 request order. The single unregistered cycle is budgeted in
 `Secondary result`_.
@@ -1132,8 +1143,11 @@ secondary port with two answering banks, the epoch close, and the slot order
 with the walker's count. It holds only the stalls and bypasses described on
 this page. The worst cases of the slot rules in `Bank pipeline`_ are its
 findings, and so are the rule that a bank receives either inserts or exports
-in one walk and the rule that the walker's turn passes a lone lookup, without
-either of which a lone LOOKUP could wait two cycles.
+in one walk, the rule that the turn spares a lookup to the set its command
+writes and a late secondary lookup, and the rule that an export waits for a
+full buffer's write-back. Without the first two a LOOKUP that waits for no
+other request can wait two cycles, and without the last a late secondary
+lookup waits one.
 
 Neither model holds the ECC datapath, BIST, the timing of the power
 sequencer or a fourth bank. Each counterexample that the models give becomes

@@ -11,7 +11,8 @@ const
   RULE_READS_PASS_FULL: true;
   RULE_DRAIN_FIRST: true;
   RULE_ONE_COMMAND_KIND: true;
-  RULE_LONE_FIRST: true;
+  RULE_SPARE_LOOKUPS: true;
+  RULE_EXPORT_WAITS_DRAIN: true;
 
   BUFFER_DEPTH: 4;
   VICTIM_DEPTH: 2;
@@ -51,7 +52,7 @@ type
     kind: kind_t;
     set: set_t;
     answer: answer_t;
-    alone: boolean;
+    late: boolean;
   end;
 
   -- The buffered copy of a word is always the newest. The macro copy is
@@ -82,11 +83,13 @@ var
   setup: setup_t;
   traffic: traffic_t;
 
-  -- cycles that the port has been empty, up to two
-  port_idle: 0 .. 2;
+  -- a full buffer's next slot goes to the drain because a slice read went ahead
+  drain_by_slice: boolean;
 
-  -- cycles that the port's lone request and an eligible command have waited
+  -- cycles that the port's request and an eligible command have waited, and
+  -- whether the port's request waited for another request
   port_wait: wait_t;
+  port_contended: boolean;
   command_wait: 0 .. 7;
 
 -- Request classes
@@ -246,8 +249,9 @@ begin
   undefine port.kind;
   undefine port.set;
   undefine port.answer;
-  undefine port.alone;
+  undefine port.late;
   port_wait := 0;
+  port_contended := false;
 end;
 
 ruleset start_setup: setup_t; start_traffic: traffic_t do
@@ -270,7 +274,7 @@ begin
   walker_wait := 0;
   command_wait := 0;
   drain_first := false;
-  port_idle := 2;
+  drain_by_slice := false;
   setup := start_setup;
   if start_setup = SHARED_PORT then
     traffic := FREE;
@@ -303,6 +307,7 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
     command_ok: boolean;
     walker_first: boolean;
     walker_turn: boolean;
+    spared: boolean;
     grant_slice: boolean;
     grant_command: boolean;
   begin
@@ -327,27 +332,38 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
       blocked := urgent;
     end;
 
-    -- Arbitrate R1
+    -- Arbitrate R1. The turn spares a LOOKUP whose set the command writes,
+    -- and a secondary lookup whose primary waited in its own bank.
     slice_ok := eligible(port.valid, port.kind, port.set);
     command_ok := eligible(command.valid, command.kind, command.set);
+    if RULE_EXPORT_WAITS_DRAIN & command.valid & urgent then
+      if command.kind = EXPORT then
+        command_ok := false;
+      end;
+    end;
+    spared := false;
+    if slice_ok & port.kind = LOOKUP then
+      spared := port.late | (command.valid & changing(command.kind) & command.set = port.set);
+    end;
     walker_first := (walker_wait = 3);
     walker_turn := walker_first & command_ok;
-    if RULE_LONE_FIRST & slice_ok & port.alone & port.kind = LOOKUP then
+    if RULE_SPARE_LOOKUPS & spared then
       walker_turn := false;
     end;
     grant_command := !blocked & command_ok & (walker_turn | !slice_ok);
     grant_slice := !blocked & slice_ok & !walker_turn;
 
-    -- Check the bounds of the slot rules
+    -- Check the bounds of the slot rules. A command that a spared LOOKUP
+    -- passes is not counted as eligible in that cycle.
     if urgent & drain_first & (grant_slice | grant_command) then
       error "a full write buffer gave two slots in a row to reads";
     end;
-    if command_ok & grant_slice & walker_first & !(port.alone & port.kind = LOOKUP) then
+    if command_ok & grant_slice & walker_first & !spared then
       error "an eligible walker command lost a fourth slot to a queued read";
     end;
     if grant_command then
       command_wait := 0;
-    elsif command_ok then
+    elsif command_ok & !spared then
       if command_wait = 7 then
         error "an eligible walker command waited eight slots";
       end;
@@ -360,14 +376,25 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
     elsif command_ok & grant_slice & !walker_first then
       walker_wait := walker_wait + 1;
     end;
-    drain_first := urgent & (grant_slice | grant_command);
 
-    -- Count the cycles in which the port is empty
-    if port.valid then
-      port_idle := 0;
-    elsif port_idle < 2 then
-      port_idle := port_idle + 1;
+    -- Note whether the port's request waits for another request: an update
+    -- of its set from the slice, a full response queue, or the drain that a
+    -- slice read put off
+    if port.valid & !grant_slice then
+      if RULE_SET_CONFLICT_WAIT & r2.valid then
+        if changing(r2.kind) & from_slice(r2.kind) & r2.set = port.set then
+          port_contended := true;
+        end;
+      end;
+      if from_slice(port.kind) & queue_count = QUEUE_DEPTH then
+        port_contended := true;
+      end;
+      if blocked & drain_by_slice then
+        port_contended := true;
+      end;
     end;
+    drain_first := urgent & (grant_slice | grant_command);
+    drain_by_slice := urgent & grant_slice;
 
     clear_stage(next);
     if grant_command then
@@ -392,11 +419,16 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
       clear_port();
     end;
 
-    -- Time the waits of a lone LOOKUP
-    if port.valid & traffic != FREE & port.kind = LOOKUP then
-      if port_wait = 1 then
-        error "a lone LOOKUP waited two cycles at R1";
+    -- Time the waits of a LOOKUP that waits for no other request
+    if port.valid & port.kind = LOOKUP & !port_contended then
+      if port.late then
+        error "a late secondary lookup waited at R1";
       end;
+      if port_wait = 1 then
+        error "a free LOOKUP waited two cycles at R1";
+      end;
+    end;
+    if port.valid & port_wait < 3 then
       port_wait := port_wait + 1;
     end;
 
@@ -482,9 +514,10 @@ end;
 -- Request arrival at the input register. A lone request comes only once the
 -- one before it is answered.
 
-ruleset k: kind_t; s: set_t; a: answer_t do
+ruleset k: kind_t; s: set_t; a: answer_t; late: boolean do
   rule "request"
     !port.valid
+    & (late -> (k = LOOKUP & a = NONE & setup = WALKER_EXPORTS))
     & (from_slice(k) | (k = INSERT & setup = SHARED_PORT & epoch = OPEN))
     & (a = NONE | (k = LOOKUP & setup = SHARED_PORT & epoch = OPEN))
     & (traffic = FREE | queue_count = 0)
@@ -495,8 +528,9 @@ ruleset k: kind_t; s: set_t; a: answer_t do
     port.kind := k;
     port.set := s;
     port.answer := a;
-    port.alone := (port_idle = 2);
+    port.late := late;
     port_wait := 0;
+    port_contended := false;
   end;
 end;
 

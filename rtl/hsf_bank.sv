@@ -48,6 +48,7 @@ module hsf_bank
   output logic [ADDR_W-1:0]       xb_slk_addr,
   output logic [1:0]              xb_slk_dest,
   output logic [RSPQ_W-1:0]       xb_slk_tag,
+  output logic                    xb_slk_late,
 
   // secondary lookup served here, from the crossbar
   input  logic                    xb_sli_valid,
@@ -55,6 +56,7 @@ module hsf_bank
   input  logic [ADDR_W-1:0]       xb_sli_addr,
   input  logic [1:0]              xb_sli_src,
   input  logic [RSPQ_W-1:0]       xb_sli_tag,
+  input  logic                    xb_sli_late,
 
   // secondary result bus, one valid for each requesting bank
   output logic [3:0]              xb_sro_valid,
@@ -137,6 +139,7 @@ module hsf_bank
   logic [ADDR_W-1:0]               lookup_in_addr;
   logic [1:0]                      lookup_in_source;
   logic [RSPQ_W-1:0]               lookup_in_tag;
+  logic                            lookup_in_late;
   logic                            command_in_valid;
   logic [1:0]                      command_in_op;
   logic [ADDR_W-1:0]               command_in_addr;
@@ -164,7 +167,7 @@ module hsf_bank
   logic                            ready_taken;
   logic                            ready_kept;
   logic                            lookup_valid;
-  logic [LOOKUP_W-1:0]             lookup_head;
+  logic [LOOKUP_W:0]               lookup_head;
   logic                            lookup_take;
   logic [2:0]                      lookup_count;
   logic                            command_valid;
@@ -331,6 +334,7 @@ module hsf_bank
     lookup_in_addr <= xb_sli_addr;
     lookup_in_source <= xb_sli_src;
     lookup_in_tag <= xb_sli_tag;
+    lookup_in_late <= xb_sli_late;
     command_in_op <= xb_cmd_op;
     command_in_addr <= xb_cmd_addr;
     command_in_presence <= xb_cmd_presence;
@@ -400,7 +404,7 @@ module hsf_bank
 
   // secondary lookups served here
   hsf_bank_fifo #(
-    .WIDTH  (LOOKUP_W),
+    .WIDTH  (LOOKUP_W + 1),
     .DEPTH  (CMD_FIFO),
     .KEY_LSB(2 + RSPQ_W),
     .KEY_W  (SET_W)
@@ -409,7 +413,7 @@ module hsf_bank
     .rst_n     (rst_local_n),
     .scan_en   (scan_en),
     .in_valid  (lookup_in_valid),
-    .in_data   ({lookup_in_addr, lookup_in_source, lookup_in_tag}),
+    .in_data   ({lookup_in_late, lookup_in_addr, lookup_in_source, lookup_in_tag}),
     .head_valid (lookup_valid),
     .head_data  (lookup_head),
     .take       (lookup_take),
@@ -483,6 +487,7 @@ module hsf_bank
     .lookup_addr      (lookup_head[LOOKUP_W-1 -: ADDR_W]),
     .lookup_source    (lookup_head[RSPQ_W +: 2]),
     .lookup_tag       (lookup_head[RSPQ_W-1:0]),
+    .lookup_late      (lookup_head[LOOKUP_W]),
     .lookup_set_match (lookup_set_match),
     .lookup_take      (lookup_take),
     .command_valid    (command_valid),
@@ -516,6 +521,7 @@ module hsf_bank
     .slk_addr         (xb_slk_addr),
     .slk_dest         (xb_slk_dest),
     .slk_tag          (xb_slk_tag),
+    .slk_late         (xb_slk_late),
     .slk_idle         (slk_idle),
     .sram_ce          (sram_ce),
     .sram_we          (sram_we),

@@ -32,6 +32,7 @@ module hsf_bank_slot
   input  logic [ADDR_W-1:0]       lookup_addr,
   input  logic [1:0]              lookup_source,
   input  logic [RSPQ_W-1:0]       lookup_tag,
+  input  logic                    lookup_late,
   input  logic                    lookup_set_match,
   output logic                    lookup_take,
 
@@ -77,6 +78,7 @@ module hsf_bank_slot
   output logic [ADDR_W-1:0]       slk_addr,
   output logic [1:0]              slk_dest,
   output logic [RSPQ_W-1:0]       slk_tag,
+  output logic                    slk_late,
   output logic                    slk_idle,
 
   // macro pins
@@ -114,13 +116,13 @@ module hsf_bank_slot
   logic               command_export;
   logic               command_sweep;
   logic               command_poison;
+  logic               command_changes;
   logic [1:0]         walker_wait;
   logic               walker_first;
   logic               walker_turn;
-  logic               slice_alone;
-  logic               lookup_alone;
-  logic               slice_empty;
-  logic               lookup_empty;
+  logic               slice_waited;
+  logic               slice_spared;
+  logic               lookup_spared;
   logic               drain_first;
   logic               grant_slice;
   logic               grant_lookup;
@@ -173,6 +175,7 @@ module hsf_bank_slot
   assign command_export = (command_op == CMD_EXPORT);
   assign command_sweep = (command_op == CMD_SWEEP);
   assign command_poison = (command_op == CMD_POISON);
+  assign command_changes = command_insert | command_sweep;
 
   assign command_ok = run
                     & command_valid
@@ -180,18 +183,23 @@ module hsf_bank_slot
                     & ~command_conflict
                     & (~command_insert | (wb_can_reserve & vt_can_reserve))
                     & (~command_sweep | wb_can_reserve)
-                    & (~command_export | export_room);
+                    & (~command_export | (export_room & ~wb_urgent));
 
   // Slot priority. A full write buffer holds back only the requests that must
-  // reserve an entry. A read that reserves nothing may go ahead of its drain
-  // once, and drain_first then gives the drain the next slot. The walker's
-  // turn never takes the slot of a lone LOOKUP or secondary lookup, which can
-  // also wait one cycle behind the command's write to its set, and the two
-  // together would exceed the latency limit. It still goes ahead of lone
-  // changing requests, which could otherwise take every victim-table entry
+  // reserve an entry. A LOOKUP or secondary lookup may go ahead of its drain
+  // once, and drain_first then gives the drain the next slot. An export waits
+  // for that drain instead, so that the walker never causes it.
+  //
+  // A lookup has one cycle of the latency limit to spare, and a dual lookup
+  // one for both banks. The walker's turn passes a lookup to the set that the
+  // command writes, which would otherwise also wait behind that write, and a
+  // secondary lookup whose primary already waited in its own bank. Changing
+  // requests always yield to the turn, since they could take every entry
   // that a waiting insert needs.
   assign walker_first = (walker_wait == 2'd3);
-  assign walker_turn = walker_first & command_ok & ~(lookup_ok & lookup_alone) & ~(slice_ok & slice_alone & ~slice_changing);
+  assign lookup_spared = lookup_ok & (lookup_late | (command_changes & (lookup_set == command_set)));
+  assign slice_spared = slice_ok & ~slice_changing & command_changes & (slice_set == command_set);
+  assign walker_turn = walker_first & command_ok & ~lookup_spared & ~slice_spared;
   assign grant_command = ~drain_first & command_ok & (walker_turn | (~lookup_ok & ~slice_ok));
   assign grant_lookup = ~drain_first & lookup_ok & ~walker_turn;
   assign grant_slice = ~drain_first & slice_ok & ~lookup_ok & ~walker_turn;
@@ -236,21 +244,12 @@ module hsf_bank_slot
     end
   end
 
-  // A request is alone when it reached a port that had been empty for two
-  // cycles, until it is granted. One queued behind a granted request is not.
-  // A lone lookup reserves nothing, so the command that it passes is still
-  // eligible in the next cycle.
+  // Mark a slice request that lost a slot, for its secondary lookup
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_empty <= 1'b1;
-      lookup_empty <= 1'b1;
-      slice_alone <= 1'b1;
-      lookup_alone <= 1'b1;
+      slice_waited <= 1'b0;
     end else begin
-      slice_empty <= ~slice_valid;
-      lookup_empty <= ~lookup_valid;
-      slice_alone <= slice_valid ? (slice_alone & ~grant_slice) : slice_empty;
-      lookup_alone <= lookup_valid ? (lookup_alone & ~grant_lookup) : lookup_empty;
+      slice_waited <= slice_valid & ~grant_slice;
     end
   end
 
@@ -369,6 +368,7 @@ module hsf_bank_slot
       slk_addr <= slice_addr;
       slk_dest <= slice_dest;
       slk_tag <= rq_alloc_index;
+      slk_late <= slice_waited;
     end
   end
 

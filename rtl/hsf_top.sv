@@ -209,6 +209,7 @@ module hsf_top
   logic [4*ADDR_W-1:0]      xb_sli_addr;
   logic [4*2-1:0]           xb_sli_src;
   logic [4*RSPQ_W-1:0]      xb_sli_tag;
+  logic [3:0]               xb_sli_late;
   logic [3:0]               xb_cmd_valid;
   logic [4*2-1:0]           xb_cmd_op;
   logic [4*ADDR_W-1:0]      xb_cmd_addr;
@@ -269,6 +270,7 @@ module hsf_top
   logic [4*ADDR_W-1:0]      in_sli_addr;
   logic [4*2-1:0]           in_sli_src;
   logic [4*RSPQ_W-1:0]      in_sli_tag;
+  logic [3:0]               in_sli_late;
   logic [4*4-1:0]           in_sri_valid;
   logic [4*4*RSPQ_W-1:0]    in_sri_tag;
   logic [4*4-1:0]           in_sri_hit;
@@ -310,6 +312,7 @@ module hsf_top
   logic [4*ADDR_W-1:0]      raw_slk_addr;
   logic [4*2-1:0]           raw_slk_dest;
   logic [4*RSPQ_W-1:0]      raw_slk_tag;
+  logic [3:0]               raw_slk_late;
   logic [3:0]               raw_sli_credit;
   logic [3:0]               raw_cmd_credit;
   logic [4*4-1:0]           raw_sro_valid;
@@ -350,6 +353,7 @@ module hsf_top
   logic [4*ADDR_W-1:0]      bank_slk_addr;
   logic [4*2-1:0]           bank_slk_dest;
   logic [4*RSPQ_W-1:0]      bank_slk_tag;
+  logic [3:0]               bank_slk_late;
   logic [3:0]               bank_sli_credit;
   logic [3:0]               bank_cmd_credit;
   logic [4*4-1:0]           bank_sro_valid;
@@ -677,11 +681,13 @@ module hsf_top
     .slk_addr     (bank_slk_addr),
     .slk_dest     (bank_slk_dest),
     .slk_tag      (bank_slk_tag),
+    .slk_late     (bank_slk_late),
     .slk_credit   (xb_slk_credit),
     .sli_valid    (xb_sli_valid),
     .sli_addr     (xb_sli_addr),
     .sli_src      (xb_sli_src),
     .sli_tag      (xb_sli_tag),
+    .sli_late     (xb_sli_late),
     .sli_credit   (bank_sli_credit),
     .sro_valid    (bank_sro_valid),
     .sec_idle     (sec_idle),
@@ -847,6 +853,7 @@ module hsf_top
     assign in_sli_addr[b*ADDR_W +: ADDR_W] = xb_sli_addr[b*ADDR_W +: ADDR_W] & {ADDR_W{pass[b]}};
     assign in_sli_src[b*2 +: 2] = xb_sli_src[b*2 +: 2] & {2{pass[b]}};
     assign in_sli_tag[b*RSPQ_W +: RSPQ_W] = xb_sli_tag[b*RSPQ_W +: RSPQ_W] & {RSPQ_W{pass[b]}};
+    assign in_sli_late[b] = xb_sli_late[b] & pass[b];
 
     assign in_sri_valid[b*4 +: 4] = sri_valid[b*4 +: 4] & {4{pass[b]}};
     assign in_sri_tag[b*4*RSPQ_W +: 4*RSPQ_W] = sri_tag[b*4*RSPQ_W +: 4*RSPQ_W] & {4*RSPQ_W{pass[b]}};
@@ -967,11 +974,13 @@ module hsf_top
     .xb_slk_addr          (raw_slk_addr[0*ADDR_W +: ADDR_W]),
     .xb_slk_dest          (raw_slk_dest[0*2 +: 2]),
     .xb_slk_tag           (raw_slk_tag[0*RSPQ_W +: RSPQ_W]),
+    .xb_slk_late          (raw_slk_late[0]),
     .xb_sli_valid         (in_sli_valid[0]),
     .xb_sli_credit        (raw_sli_credit[0]),
     .xb_sli_addr          (in_sli_addr[0*ADDR_W +: ADDR_W]),
     .xb_sli_src           (in_sli_src[0*2 +: 2]),
     .xb_sli_tag           (in_sli_tag[0*RSPQ_W +: RSPQ_W]),
+    .xb_sli_late          (in_sli_late[0]),
     .xb_sro_valid         (raw_sro_valid[0*4 +: 4]),
     .xb_sro_tag           (raw_sro_tag[0*RSPQ_W +: RSPQ_W]),
     .xb_sro_hit           (raw_sro_hit[0]),
@@ -1052,11 +1061,13 @@ module hsf_top
     .xb_slk_addr          (raw_slk_addr[1*ADDR_W +: ADDR_W]),
     .xb_slk_dest          (raw_slk_dest[1*2 +: 2]),
     .xb_slk_tag           (raw_slk_tag[1*RSPQ_W +: RSPQ_W]),
+    .xb_slk_late          (raw_slk_late[1]),
     .xb_sli_valid         (in_sli_valid[1]),
     .xb_sli_credit        (raw_sli_credit[1]),
     .xb_sli_addr          (in_sli_addr[1*ADDR_W +: ADDR_W]),
     .xb_sli_src           (in_sli_src[1*2 +: 2]),
     .xb_sli_tag           (in_sli_tag[1*RSPQ_W +: RSPQ_W]),
+    .xb_sli_late          (in_sli_late[1]),
     .xb_sro_valid         (raw_sro_valid[1*4 +: 4]),
     .xb_sro_tag           (raw_sro_tag[1*RSPQ_W +: RSPQ_W]),
     .xb_sro_hit           (raw_sro_hit[1]),
@@ -1137,11 +1148,13 @@ module hsf_top
     .xb_slk_addr          (raw_slk_addr[2*ADDR_W +: ADDR_W]),
     .xb_slk_dest          (raw_slk_dest[2*2 +: 2]),
     .xb_slk_tag           (raw_slk_tag[2*RSPQ_W +: RSPQ_W]),
+    .xb_slk_late          (raw_slk_late[2]),
     .xb_sli_valid         (in_sli_valid[2]),
     .xb_sli_credit        (raw_sli_credit[2]),
     .xb_sli_addr          (in_sli_addr[2*ADDR_W +: ADDR_W]),
     .xb_sli_src           (in_sli_src[2*2 +: 2]),
     .xb_sli_tag           (in_sli_tag[2*RSPQ_W +: RSPQ_W]),
+    .xb_sli_late          (in_sli_late[2]),
     .xb_sro_valid         (raw_sro_valid[2*4 +: 4]),
     .xb_sro_tag           (raw_sro_tag[2*RSPQ_W +: RSPQ_W]),
     .xb_sro_hit           (raw_sro_hit[2]),
@@ -1222,11 +1235,13 @@ module hsf_top
     .xb_slk_addr          (raw_slk_addr[3*ADDR_W +: ADDR_W]),
     .xb_slk_dest          (raw_slk_dest[3*2 +: 2]),
     .xb_slk_tag           (raw_slk_tag[3*RSPQ_W +: RSPQ_W]),
+    .xb_slk_late          (raw_slk_late[3]),
     .xb_sli_valid         (in_sli_valid[3]),
     .xb_sli_credit        (raw_sli_credit[3]),
     .xb_sli_addr          (in_sli_addr[3*ADDR_W +: ADDR_W]),
     .xb_sli_src           (in_sli_src[3*2 +: 2]),
     .xb_sli_tag           (in_sli_tag[3*RSPQ_W +: RSPQ_W]),
+    .xb_sli_late          (in_sli_late[3]),
     .xb_sro_valid         (raw_sro_valid[3*4 +: 4]),
     .xb_sro_tag           (raw_sro_tag[3*RSPQ_W +: RSPQ_W]),
     .xb_sro_hit           (raw_sro_hit[3]),
@@ -1298,13 +1313,13 @@ module hsf_top
   );
 
   hsf_clamp #(
-    .WIDTH(1 + ADDR_W + 2 + RSPQ_W)
+    .WIDTH(1 + ADDR_W + 2 + RSPQ_W + 1)
   ) u_clamp_b0_slk (
     .d   ({raw_slk_valid[0], raw_slk_addr[0*ADDR_W +: ADDR_W], raw_slk_dest[0*2 +: 2],
-           raw_slk_tag[0*RSPQ_W +: RSPQ_W]}),
+           raw_slk_tag[0*RSPQ_W +: RSPQ_W], raw_slk_late[0]}),
     .pass(pass[0]),
     .q   ({bank_slk_valid[0], bank_slk_addr[0*ADDR_W +: ADDR_W], bank_slk_dest[0*2 +: 2],
-           bank_slk_tag[0*RSPQ_W +: RSPQ_W]})
+           bank_slk_tag[0*RSPQ_W +: RSPQ_W], bank_slk_late[0]})
   );
 
   hsf_clamp #(
@@ -1391,13 +1406,13 @@ module hsf_top
   );
 
   hsf_clamp #(
-    .WIDTH(1 + ADDR_W + 2 + RSPQ_W)
+    .WIDTH(1 + ADDR_W + 2 + RSPQ_W + 1)
   ) u_clamp_b1_slk (
     .d   ({raw_slk_valid[1], raw_slk_addr[1*ADDR_W +: ADDR_W], raw_slk_dest[1*2 +: 2],
-           raw_slk_tag[1*RSPQ_W +: RSPQ_W]}),
+           raw_slk_tag[1*RSPQ_W +: RSPQ_W], raw_slk_late[1]}),
     .pass(pass[1]),
     .q   ({bank_slk_valid[1], bank_slk_addr[1*ADDR_W +: ADDR_W], bank_slk_dest[1*2 +: 2],
-           bank_slk_tag[1*RSPQ_W +: RSPQ_W]})
+           bank_slk_tag[1*RSPQ_W +: RSPQ_W], bank_slk_late[1]})
   );
 
   hsf_clamp #(
@@ -1484,13 +1499,13 @@ module hsf_top
   );
 
   hsf_clamp #(
-    .WIDTH(1 + ADDR_W + 2 + RSPQ_W)
+    .WIDTH(1 + ADDR_W + 2 + RSPQ_W + 1)
   ) u_clamp_b2_slk (
     .d   ({raw_slk_valid[2], raw_slk_addr[2*ADDR_W +: ADDR_W], raw_slk_dest[2*2 +: 2],
-           raw_slk_tag[2*RSPQ_W +: RSPQ_W]}),
+           raw_slk_tag[2*RSPQ_W +: RSPQ_W], raw_slk_late[2]}),
     .pass(pass[2]),
     .q   ({bank_slk_valid[2], bank_slk_addr[2*ADDR_W +: ADDR_W], bank_slk_dest[2*2 +: 2],
-           bank_slk_tag[2*RSPQ_W +: RSPQ_W]})
+           bank_slk_tag[2*RSPQ_W +: RSPQ_W], bank_slk_late[2]})
   );
 
   hsf_clamp #(
@@ -1577,13 +1592,13 @@ module hsf_top
   );
 
   hsf_clamp #(
-    .WIDTH(1 + ADDR_W + 2 + RSPQ_W)
+    .WIDTH(1 + ADDR_W + 2 + RSPQ_W + 1)
   ) u_clamp_b3_slk (
     .d   ({raw_slk_valid[3], raw_slk_addr[3*ADDR_W +: ADDR_W], raw_slk_dest[3*2 +: 2],
-           raw_slk_tag[3*RSPQ_W +: RSPQ_W]}),
+           raw_slk_tag[3*RSPQ_W +: RSPQ_W], raw_slk_late[3]}),
     .pass(pass[3]),
     .q   ({bank_slk_valid[3], bank_slk_addr[3*ADDR_W +: ADDR_W], bank_slk_dest[3*2 +: 2],
-           bank_slk_tag[3*RSPQ_W +: RSPQ_W]})
+           bank_slk_tag[3*RSPQ_W +: RSPQ_W], bank_slk_late[3]})
   );
 
   hsf_clamp #(

@@ -12,6 +12,7 @@ module hsf_top_xbar
   input  logic [4*ADDR_W-1:0]      slk_addr,
   input  logic [7:0]               slk_dest,
   input  logic [4*RSPQ_W-1:0]      slk_tag,
+  input  logic [3:0]               slk_late,
   output logic [3:0]               slk_credit,
 
   // secondary lookups to the banks
@@ -19,6 +20,7 @@ module hsf_top_xbar
   output logic [4*ADDR_W-1:0]      sli_addr,
   output logic [7:0]               sli_src,
   output logic [4*RSPQ_W-1:0]      sli_tag,
+  output logic [3:0]               sli_late,
   input  logic [3:0]               sli_credit,
   input  logic [15:0]              sro_valid,
   output logic                     sec_idle,
@@ -46,7 +48,7 @@ module hsf_top_xbar
   output logic                     cmd_idle
 );
 
-  localparam int LOOKUP_W = ADDR_W + 2 + RSPQ_W;
+  localparam int LOOKUP_W = ADDR_W + 2 + RSPQ_W + 1;
 
   // secondary path
   logic [3:0]          candidate_valid;
@@ -98,7 +100,7 @@ module hsf_top_xbar
       .rst_n    (rst_n),
       .clear    (bank_reset[s]),
       .push     (arrival[s]),
-      .push_data({slk_tag[RSPQ_W * s +: RSPQ_W], slk_dest[2 * s +: 2], slk_addr[ADDR_W * s +: ADDR_W]}),
+      .push_data({slk_late[s], slk_tag[RSPQ_W * s +: RSPQ_W], slk_dest[2 * s +: 2], slk_addr[ADDR_W * s +: ADDR_W]}),
       .pop      (taken[s]),
       .out_valid(candidate_valid[s]),
       .out_data (candidate[s]),
@@ -156,6 +158,7 @@ module hsf_top_xbar
         if (grant[d][s]) begin
           sli_addr[ADDR_W * d +: ADDR_W] <= candidate[s][ADDR_W-1:0];
           sli_tag[RSPQ_W * d +: RSPQ_W] <= candidate[s][ADDR_W + 2 +: RSPQ_W];
+          sli_late[d] <= candidate[s][LOOKUP_W - 1];
           sli_src[2 * d +: 2] <= 2'(s);
         end
       end
