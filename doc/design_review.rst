@@ -410,15 +410,17 @@ as it stands.
        (limit 10).
      - medium
      - The walker counts only the slots that its eligible command loses to
-       other reads. A read that reserves nothing goes ahead of a full write
-       buffer once, and the buffer writes in the next slot. The walker's
-       turn never takes the slot of a lone LOOKUP or secondary lookup, also
-       after lone changing requests that took the victim-table entries its
-       insert waited for. A lone LOOKUP then waits at most one cycle
-       (*Hornbeam-SF specification*, Bank pipeline).
-     - ``make model`` (the pipeline model's lone traffic, the write-back and
-       the walker's share), and the latency figures of the bench with lone
-       LOOKUPs during both walks
+       other reads. A LOOKUP or secondary lookup goes ahead of a full write
+       buffer once, and the buffer writes in the next slot, while an export
+       waits for that write. A lookup is not held behind the walker's
+       write to its set, and the turn spares a secondary lookup whose
+       primary lost its slot to the turn, so a lookup that waits for no
+       other request waits at most one cycle, and a dual lookup one cycle in
+       its two banks together (*Hornbeam-SF specification*, Bank pipeline).
+     - ``make model`` (the pipeline model's check of every LOOKUP that waits
+       for no other request, the write-back and the walker's share), and the
+       latency figures of the bench with LOOKUPs during both walks, alone and
+       one or two cycles behind another
      - ``make model`` passes; ``+test=dual`` failed before the fix (7 and 12
        cycles) and passes after it
    * - 5

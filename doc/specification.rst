@@ -141,7 +141,8 @@ fixed priority to the first of these that is eligible:
 7. the write buffer, in a slot that no read takes.
 
 A request or command is eligible when no changing request to its set is one
-cycle ahead of it, when it holds every reservation that it needs (see `Write
+cycle ahead of it (a LOOKUP or secondary lookup may follow an insert or
+sweep, see `Write buffer and forwarding`_), when it holds every reservation that it needs (see `Write
 buffer and forwarding`_) and, for an export, when the export engine is free.
 The write buffer is full when its words and the reservations of R2 to R4 take
 all four entries. While a full buffer still has a word to write, no request
@@ -156,21 +157,16 @@ reservation or the export engine therefore never takes a later request's
 slot for those cycles. The count stops at 3.
 
 A lookup has one cycle of its latency limit to spare during a walk, and a
-dual lookup has one for both of its banks. The turn may take that cycle, and
-spares a lookup for which it would be the second:
-
-- a secondary lookup or slice LOOKUP to the set that an insert or sweep
-  writes, since the lookup would then also wait one cycle behind that write,
-- a secondary lookup whose primary lost a slot at R1 of its own bank. The
-  requesting bank sends this as ``late`` with the secondary lookup.
-
-The command is not eligible in a cycle in which it spares a lookup, and it
-takes the turn in the next cycle in which no such lookup is at R1. ADD, OWN
-and REMOVE requests always yield to the turn, since they can take the
-victim-table and write-buffer entries that a waiting insert needs, and ADDs
-that arrive just as an entry is freed would otherwise hold an insert back for
-as long as they come. A stream of lookups to the set of a waiting insert, one
-in every cycle, holds that insert back until it pauses.
+dual lookup has one for both of its banks. The turn may take the cycle of a
+slice LOOKUP or a secondary lookup, but it spares a secondary lookup whose
+primary lost its slot to the turn in its own bank. The requesting bank sends
+this as ``late`` with the secondary lookup. The command is not eligible in a
+cycle in which it spares a late lookup. A bank's turns are at least four
+slots apart, so the three other banks send late lookups to an exporting
+bank in at most three of every four cycles on average. ADD, OWN and REMOVE requests always yield to the turn, since they can
+take the victim-table and write-buffer entries that a waiting insert needs,
+and ADDs that arrive just as an entry is freed would otherwise hold an insert
+back for as long as they come.
 
 Each rule has a worst case, and the pipeline model checks all three (see
 `Protocol models`_):
@@ -180,16 +176,16 @@ Each rule has a worst case, and the pipeline model checks all three (see
 - An eligible walker command loses at most three slots to other reads
   before its turn. The write-backs of a full buffer can take up to four of
   the slots in which it is eligible, so it is granted within eight such
-  slots. The cycles in which it is not eligible, or spares a lookup, do not
-  count.
+  slots. The cycles in which it is not eligible, or spares a late lookup, do
+  not count.
 - A LOOKUP or secondary lookup that waits for no other request waits at R1
   at most one cycle during a walk, also when it arrives right after another
-  request was granted. The cycle is the walker's turn or the hold behind an
-  insert or sweep to its set. A late secondary lookup does not wait at R1
-  for the walker at all. Another request makes a lookup wait when it is an
-  update of the lookup's set one cycle ahead, a read that put a full
-  buffer's write-back into the lookup's slot, or a request ahead of it in
-  its port or in a full response queue.
+  request was granted. That cycle can only be the walker's turn, and a late
+  secondary lookup does not wait at R1 for the walker at all. Another
+  request makes a lookup wait when it is a slice update of the lookup's set
+  one cycle ahead, a read that put a full buffer's write-back into the
+  lookup's slot, or a request ahead of it in its port or in a full response
+  queue.
 
 A LOOKUP therefore meets the limit of 6 cycles during a walk, and a dual
 lookup the limit of 10 (see `Rebuild and dual lookup`_).
@@ -208,6 +204,16 @@ the new word is in the buffer, so R1 holds it for one cycle and it is answered
 in 6. Without this
 forwarding a LOOKUP behind an ADD to the same line took 9 cycles, and a
 rebuild missed its limit.
+
+A LOOKUP or secondary lookup one cycle behind a walker's insert or sweep to
+its set is not held. It reads the set as it was before that write, which
+never changes its answer. A line being inserted is still found in the bank
+that exported it until the epoch closes, and a request for it there is a
+dual lookup. A line that the insert evicts has the same presence in the
+victim table. A sweep clears only lines whose home is bank g after a
+rejoin's close, and these are no longer looked up in the survivor. Such a
+lookup never writes back a corrected word, since that word may be the one
+before the write.
 
 R1 reserves the resources that R4 may need, because R4 cannot stall:
 
@@ -319,10 +325,11 @@ different banks never meet on one wire and need no ordering between them.
 
 This gives 9 cycles against the limit of 10. During a walk the request can
 wait one cycle at R1 of bank 0 or at R1 of bank 3, never both (see `Bank
-pipeline`_), and then takes 10. Bank g in a rebuild, and the survivor that
-answers in a rejoin, receive only exports from the walker, which change no
-set, so the only cycle that a secondary lookup can lose there is the turn,
-and only when its primary did not wait. Bank 0 holds its own result from
+pipeline`_), and then takes 10. The cycle is the walker's turn in either
+bank, and bank 3 spares a secondary lookup that bank 0 marks late. Bank g
+in a rebuild, and the survivor that answers in a rejoin, receive only
+exports from the walker, and an export never puts a write-back into a
+lookup's slot. Bank 0 holds its own result from
 cycle 4 in its response queue, and later responses wait behind it to keep
 request order. The single unregistered cycle is budgeted in
 `Secondary result`_.
@@ -1143,11 +1150,11 @@ secondary port with two answering banks, the epoch close, and the slot order
 with the walker's count. It holds only the stalls and bypasses described on
 this page. The worst cases of the slot rules in `Bank pipeline`_ are its
 findings, and so are the rule that a bank receives either inserts or exports
-in one walk, the rule that the turn spares a lookup to the set its command
-writes and a late secondary lookup, and the rule that an export waits for a
-full buffer's write-back. Without the first two a LOOKUP that waits for no
-other request can wait two cycles, and without the last a late secondary
-lookup waits one.
+in one walk, the rule that a lookup goes on behind an insert to its set, the
+rule that the turn spares a late secondary lookup, and the rule that an
+export waits for a full buffer's write-back. Without the second a LOOKUP that
+waits for no other request can wait two cycles, and without any of the
+others a late secondary lookup can wait one.
 
 Neither model holds the ECC datapath, BIST, the timing of the power
 sequencer or a fourth bank. Each counterexample that the models give becomes

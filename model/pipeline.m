@@ -12,6 +12,7 @@ const
   RULE_DRAIN_FIRST: true;
   RULE_ONE_COMMAND_KIND: true;
   RULE_SPARE_LOOKUPS: true;
+  RULE_LOOKUPS_PASS_INSERTS: true;
   RULE_EXPORT_WAITS_DRAIN: true;
 
   BUFFER_DEPTH: 4;
@@ -41,10 +42,12 @@ type
   -- LONE sends each slice request after the answer to the one before.
   traffic_t: enum { FREE, LONE, LONE_LOOKUPS };
 
+  -- passed: a LOOKUP that went on one cycle behind an insert to its set
   stage_t: record
     valid: boolean;
     kind: kind_t;
     set: set_t;
+    passed: boolean;
   end;
 
   port_t: record
@@ -115,6 +118,13 @@ begin
     return RULE_REMOVE_RESERVES;
   end;
   return changing(k);
+end;
+
+-- A LOOKUP goes on one cycle behind an insert to its set and reads the set
+-- as it was, since the insert never changes its answer.
+function passes(k: kind_t; ahead: kind_t): boolean;
+begin
+  return RULE_LOOKUPS_PASS_INSERTS & k = LOOKUP & ahead = INSERT;
 end;
 
 -- Occupancy and reservations held by R2 to R4
@@ -197,7 +207,7 @@ begin
     return false;
   end;
   if RULE_SET_CONFLICT_WAIT & r2.valid then
-    if changing(r2.kind) & r2.set = set then
+    if changing(r2.kind) & r2.set = set & !passes(k, r2.kind) then
       return false;
     end;
   end;
@@ -241,6 +251,7 @@ begin
   r.valid := false;
   undefine r.kind;
   undefine r.set;
+  r.passed := false;
 end;
 
 procedure clear_port();
@@ -332,8 +343,8 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
       blocked := urgent;
     end;
 
-    -- Arbitrate R1. The turn spares a LOOKUP whose set the command writes,
-    -- and a secondary lookup whose primary waited in its own bank.
+    -- Arbitrate R1. The turn spares a secondary lookup whose primary lost
+    -- its slot to the turn in its own bank.
     slice_ok := eligible(port.valid, port.kind, port.set);
     command_ok := eligible(command.valid, command.kind, command.set);
     if RULE_EXPORT_WAITS_DRAIN & command.valid & urgent then
@@ -343,7 +354,7 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
     end;
     spared := false;
     if slice_ok & port.kind = LOOKUP then
-      spared := port.late | (command.valid & changing(command.kind) & command.set = port.set);
+      spared := port.late;
     end;
     walker_first := (walker_wait = 3);
     walker_turn := walker_first & command_ok;
@@ -405,6 +416,9 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
       next.valid := true;
       next.kind := port.kind;
       next.set := port.set;
+      if r2.valid then
+        next.passed := r2.set = port.set & passes(port.kind, r2.kind);
+      end;
       if from_slice(port.kind) then
         if bank_epoch & port.answer != NONE then
           if epoch = CLOSED then
@@ -442,7 +456,7 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
       if r4_writes & r4.set = r3.set then
         current := false;
       end;
-      if !current then
+      if !current & !r3.passed then
         error "R3 read a stale word, so an update is lost";
       end;
     end;
@@ -459,7 +473,7 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
         end;
         word[r4.set].macro_current := false;
       end;
-      if corrected & !word[r4.set].buffered then
+      if corrected & !r4.passed & !word[r4.set].buffered then
         -- A scrub takes a free entry that no request has reserved, or is
         -- dropped, because a later read corrects the word again. The count
         -- includes the reservation that R1 takes in this cycle.

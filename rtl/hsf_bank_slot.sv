@@ -97,6 +97,7 @@ module hsf_bank_slot
   logic [SET_W-1:0]   lookup_set;
   logic [SET_W-1:0]   command_set;
   logic               r2_changing;
+  logic               r2_command;
   logic               slice_conflict;
   logic               lookup_conflict;
   logic               command_conflict;
@@ -116,12 +117,10 @@ module hsf_bank_slot
   logic               command_export;
   logic               command_sweep;
   logic               command_poison;
-  logic               command_changes;
   logic [1:0]         walker_wait;
   logic               walker_first;
   logic               walker_turn;
-  logic               slice_waited;
-  logic               slice_spared;
+  logic               slice_turned;
   logic               lookup_spared;
   logic               drain_first;
   logic               grant_slice;
@@ -143,12 +142,17 @@ module hsf_bank_slot
   assign command_set = command_addr[SET_W-1:0];
 
   // A read one cycle behind a changing request to its set would miss that
-  // request's write at R3, so it waits one cycle. The FIFOs compare their
-  // heads with the set in R2.
+  // request's write at R3, so it waits one cycle. A lookup behind an insert
+  // or sweep goes on and reads the set as it was, because that write never
+  // changes its answer: a moving line is still found in the bank that
+  // exports it until the epoch closes, an evicted one in the victim table,
+  // and a sweep clears only lines that are no longer looked up here. The
+  // FIFOs compare their heads with the set in R2.
   assign r2_set = r2_request.addr[SET_W-1:0];
   assign r2_changing = r2_valid & r2_request.changing;
-  assign slice_conflict = r2_changing & slice_set_match;
-  assign lookup_conflict = r2_changing & lookup_set_match;
+  assign r2_command = r2_valid & ((r2_request.kind == REQ_INSERT) | (r2_request.kind == REQ_SWEEP));
+  assign slice_conflict = r2_changing & slice_set_match & ~(r2_command & ~slice_changing);
+  assign lookup_conflict = r2_changing & lookup_set_match & ~r2_command;
   assign command_conflict = r2_changing & command_set_match;
 
   // migration check
@@ -175,7 +179,6 @@ module hsf_bank_slot
   assign command_export = (command_op == CMD_EXPORT);
   assign command_sweep = (command_op == CMD_SWEEP);
   assign command_poison = (command_op == CMD_POISON);
-  assign command_changes = command_insert | command_sweep;
 
   assign command_ok = run
                     & command_valid
@@ -190,16 +193,14 @@ module hsf_bank_slot
   // once, and drain_first then gives the drain the next slot. An export waits
   // for that drain instead, so that the walker never causes it.
   //
-  // A lookup has one cycle of the latency limit to spare, and a dual lookup
-  // one for both banks. The walker's turn passes a lookup to the set that the
-  // command writes, which would otherwise also wait behind that write, and a
-  // secondary lookup whose primary already waited in its own bank. Changing
-  // requests always yield to the turn, since they could take every entry
-  // that a waiting insert needs.
+  // A dual lookup has one cycle of the latency limit to spare for both of
+  // its banks, so the turn passes a secondary lookup whose primary already
+  // lost its slot to the turn in its own bank. Changing requests always
+  // yield to the turn, since they could take every entry that a waiting
+  // insert needs.
   assign walker_first = (walker_wait == 2'd3);
-  assign lookup_spared = lookup_ok & (lookup_late | (command_changes & (lookup_set == command_set)));
-  assign slice_spared = slice_ok & ~slice_changing & command_changes & (slice_set == command_set);
-  assign walker_turn = walker_first & command_ok & ~lookup_spared & ~slice_spared;
+  assign lookup_spared = lookup_ok & lookup_late;
+  assign walker_turn = walker_first & command_ok & ~lookup_spared;
   assign grant_command = ~drain_first & command_ok & (walker_turn | (~lookup_ok & ~slice_ok));
   assign grant_lookup = ~drain_first & lookup_ok & ~walker_turn;
   assign grant_slice = ~drain_first & slice_ok & ~lookup_ok & ~walker_turn;
@@ -244,12 +245,12 @@ module hsf_bank_slot
     end
   end
 
-  // Mark a slice request that lost a slot, for its secondary lookup
+  // Mark a slice request that lost its slot to the turn, for its secondary lookup
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_waited <= 1'b0;
+      slice_turned <= 1'b0;
     end else begin
-      slice_waited <= slice_valid & ~grant_slice;
+      slice_turned <= slice_valid & ~grant_slice & (slice_turned | (walker_turn & slice_ok));
     end
   end
 
@@ -264,6 +265,7 @@ module hsf_bank_slot
     slice_request.changing = slice_changing;
     slice_request.wb_reserved = slice_changing;
     slice_request.vt_reserved = slice_allocates;
+    slice_request.passed = r2_command & slice_set_match;
   end
 
   always_comb begin
@@ -272,6 +274,7 @@ module hsf_bank_slot
     lookup_request.addr = lookup_addr;
     lookup_request.tag = lookup_tag;
     lookup_request.source = lookup_source;
+    lookup_request.passed = r2_command & lookup_set_match;
   end
 
   always_comb begin
@@ -368,7 +371,7 @@ module hsf_bank_slot
       slk_addr <= slice_addr;
       slk_dest <= slice_dest;
       slk_tag <= rq_alloc_index;
-      slk_late <= slice_waited;
+      slk_late <= slice_turned;
     end
   end
 

@@ -336,9 +336,11 @@ module hsf_bank_update
   assign own_write = sweep_write | ((is_slice | is_insert) & request_write);
 
   // A set read that corrected a word writes one word back when it writes
-  // nothing itself and an entry is free.
+  // nothing itself and an entry is free. A lookup that passed a walker
+  // command's write to its set read the word before that write, so it
+  // writes nothing back.
   assign scrub_macro = first_macro(r4_corrected);
-  assign scrub = ~own_write & (|r4_corrected) & (r4_request.wb_reserved | wb_scrub_room);
+  assign scrub = ~own_write & (|r4_corrected) & ~r4_request.passed & (r4_request.wb_reserved | wb_scrub_room);
 
   // The word of the own write is known early, whether it happens is not.
   // Both choices of word are built from early selects, and the late own

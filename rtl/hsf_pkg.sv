@@ -52,6 +52,7 @@ package hsf_pkg;
     logic               changing;
     logic               wb_reserved;
     logic               vt_reserved;
+    logic               passed;
   } bank_request_t;
 
   // slice opcodes
