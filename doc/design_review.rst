@@ -439,10 +439,13 @@ as it stands.
        the outline holds, and misses setup by about 450 ps before wires
        (``runs/rebuild_one_class.rst``), so it is not merged. A second probe
        that places a group's members side by side met the limits too, with
-       51,989 cells and -470.6 ps (``runs/rebuild_one_class_2.rst``).
+       51,989 cells and -470.6 ps (``runs/rebuild_one_class_2.rst``), and a
+       third that caches the set being filled and applies one insert a
+       cycle to it met them with 49,003 cells and -298.5 ps
+       (``runs/rebuild_one_class_3.rst``).
      - ``+test=rebuild_idle`` and ``+test=rebuild_loaded``, one-class parts,
        and the goals on their figures
-     - open: both goals missed
+     - open: both goals missed after three probes
    * - 6
      - A rejoin with every bank full while each survivor's slice keeps
        adding lines of its own. The survivors keep their copies of the
