@@ -1989,6 +1989,145 @@ module hsf_top_tb;
     else $display("FIGURE rebuild_idle_cycles %0d", worst);
   endtask
 
+  // lone dual lookups at a survivor whose slice keeps its write buffer full, in a rejoin walk
+  localparam string BUSY_TAIL = "AAALALLLL";
+  localparam int BUSY_FIRST_LEAD = 3;
+  localparam int BUSY_LAST_LEAD = 6;
+  localparam int BUSY_FIRST_DELAY = 4;
+  localparam int BUSY_LAST_DELAY = 6;
+  localparam int BUSY_ROUNDS = 36;
+  localparam int BUSY_MIN_SEEN = 4;
+  localparam int SEARCH_LOOKUPS = 10;
+  localparam int SEARCH_GAP = 20;
+
+  hsf_random busy_rng;
+
+  // Send one request for each letter of pattern (A for ADD, L for LOOKUP) back to back at slice b, each a new
+  // line of bank b, with the ADDs and the LOOKUPs each walking through the sets, and wait for the answers.
+  task automatic send_stream(int b, string pattern, ref int add_set, ref int lookup_set, ref hsf_request stream [$]);
+    stream.delete();
+    for (int k = 0; k < pattern.len(); k++) begin
+      if (pattern[k] == "A") begin
+        stream.push_back(send(b, make_line(add_set, b), rng.below(16), OP_ADD));
+        add_set = (add_set + 1) % 256;
+      end else begin
+        stream.push_back(send(b, make_line(lookup_set, b), 0, OP_LOOKUP));
+        lookup_set = (lookup_set + 1) % 256;
+      end
+    end
+    foreach (stream[i]) wait_response(stream[i]);
+  endtask
+
+  // A request accepted one cycle after the one ahead of it and answered two cycles after it lost a slot in the bank.
+  function automatic bit lost_slot(hsf_request stream [$], int i);
+    return stream[i].accept_cycle == stream[i - 1].accept_cycle + 1 && stream[i].response_cycle == stream[i - 1].response_cycle + 2;
+  endfunction
+
+  // Wait for the walk to reach bank s, which shows as a LOOKUP of a queued stream that lost a slot. Then each
+  // round sends LOOKUPs and the ADDs and LOOKUPs of BUSY_TAIL at slice s, so that the write buffer of bank s fills
+  // while the walker's export waits, and one dual lookup at slice g of a line that s homes, in a set that no ADD
+  // of the round changes. The dual lookup follows the stream's start by the LOOKUPs ahead of the ADDs and 4 to 6
+  // cycles more, and its secondary lookup reaches bank s alone.
+  task automatic busy_survivor(int g, int s);
+    hsf_request stream [$];
+    hsf_request probe;
+    logic [37:0] x;
+    string pattern;
+    int counts [int];
+    int add_set;
+    int lookup_set;
+    int first_add;
+    int lead;
+    int delay;
+    int latency;
+    int rounds;
+    int seen;
+    bit found;
+    hsf_random main_rng;
+
+    // Draw from a source of its own, so that the rest of the run draws as it would without this part.
+    main_rng = rng;
+    if (busy_rng == null) busy_rng = new(seed + 1);
+    rng = busy_rng;
+
+    add_set = rng.below(256);
+    lookup_set = rng.below(256);
+    section($sformatf("rejoin walk of bank %0d: streams of %0d LOOKUPs at slice %0d until the walker takes a cycle there", g, SEARCH_LOOKUPS, s));
+    found = 0;
+    pattern = "";
+    for (int k = 0; k < SEARCH_LOOKUPS; k++) pattern = {pattern, "L"};
+    while (!found && !snap_irq) begin
+      tick(SEARCH_GAP + rng.below(4));
+      send_stream(s, pattern, add_set, lookup_set, stream);
+      for (int i = 1; i < stream.size(); i++) if (lost_slot(stream, i)) found = 1;
+    end
+    if (!found) begin
+      fail($sformatf("bench: no LOOKUP at slice %0d lost a cycle to the walker in the rejoin walk of bank %0d", s, g));
+      rng = main_rng;
+      return;
+    end
+
+    section($sformatf("walker seen at bank %0d: %0d rounds of LOOKUPs and ADDs at slice %0d, each with a dual lookup at slice %0d", s, BUSY_ROUNDS, s, g));
+    lead = BUSY_FIRST_LEAD;
+    delay = BUSY_FIRST_DELAY;
+    rounds = 0;
+    seen = 0;
+    while (rounds < BUSY_ROUNDS && !snap_irq) begin
+      tick(2 + rng.below(4));
+      pattern = BUSY_TAIL;
+      for (int k = 0; k < lead; k++) pattern = {"L", pattern};
+      x = make_line((add_set + 128) % 256, g, survivor_number(g, s));
+      probe = send(g, x, 0, OP_LOOKUP, lead + delay);
+      send_stream(s, pattern, add_set, lookup_set, stream);
+      wait_response(probe);
+      rounds++;
+
+      // judge the dual lookup
+      latency = int'(probe.response_cycle - probe.accept_cycle);
+      counts[latency] = counts.exists(latency) ? counts[latency] + 1 : 1;
+      dual_measured++;
+      if (latency > dual_latency_max) dual_latency_max = latency;
+      if (latency > 10) begin
+        fail($sformatf("rejoin walk of bank %0d: slice %0d dual lookup of %h, alone at bank %0d, answered in %0d cycles (limit 10), %0d LOOKUPs ahead of the ADDs, sent %0d cycles after the stream",
+                       g, g, x, s, latency, lead, probe.accept_cycle - stream[0].accept_cycle));
+      end
+
+      // The first two ADDs can lose a slot only to the walker, since the buffer is not full before them.
+      first_add = lead;
+      if (lost_slot(stream, first_add) || lost_slot(stream, first_add + 1)) seen++;
+
+      // step through the LOOKUPs ahead and the delays
+      if (delay < BUSY_LAST_DELAY) begin
+        delay++;
+      end else begin
+        delay = BUSY_FIRST_DELAY;
+        lead = (lead < BUSY_LAST_LEAD) ? lead + 1 : BUSY_FIRST_LEAD;
+      end
+    end
+    section($sformatf("rejoin walk of bank %0d: %0d rounds at slice %0d, the walker's cycle at the first or second ADD in %0d, dual lookups answered%s cycles",
+                      g, rounds, s, seen, spread(counts)));
+    if (seen < BUSY_MIN_SEEN) begin
+      fail($sformatf("bench: the walker's cycle fell at the first or second ADD of slice %0d in %0d of %0d rounds of the rejoin walk of bank %0d, fewer than %0d",
+                     s, seen, rounds, g, BUSY_MIN_SEEN));
+    end
+    rng = main_rng;
+  endtask
+
+  // rejoin walk of bank 0 over empty survivors, none of whose ADDs evicts
+  task automatic test_busy();
+    longint taken;
+    fresh_start();
+    section("lone dual lookups at busy survivors: every bank empty, a rebuild and a rejoin of bank 0");
+    start_rebuild(0, 0);
+    finish_rebuild(0, 20000, taken);
+    wait_off(0);
+    power_on(0);
+    start_rejoin(0, 1);
+    walk_rejoin(0);
+    for (int n = 0; n < 3; n++) busy_survivor(0, survivor_bank(0, n));
+    finish_rejoin(0, 20000);
+  endtask
+
   task automatic test_dual();
     logic [37:0] x;
     logic [37:0] sample [$];
@@ -2039,6 +2178,7 @@ module hsf_top_tb;
       check_lines(sample);
     end
     section($sformatf("%0d dual lookups measured, %0d of those during walks not answered in 9 cycles", dual_measured, dual_not_nine));
+    test_busy();
     walker_turns();
     test_walk();
   endtask
@@ -3950,6 +4090,10 @@ module hsf_top_tb;
       "walk": test_walk();
       "walker_turn": begin
         walker_turns();
+        latency_figures();
+      end
+      "busy": begin
+        test_busy();
         latency_figures();
       end
       "rejoin": test_rejoin();
