@@ -1997,6 +1997,7 @@ module hsf_top_tb;
   localparam int BUSY_LAST_DELAY = 6;
   localparam int BUSY_ROUNDS = 36;
   localparam int BUSY_MIN_SEEN = 4;
+  localparam int BUSY_MIN_JUDGED = 4;
   localparam int SEARCH_LOOKUPS = 10;
   localparam int SEARCH_GAP = 20;
 
@@ -2027,13 +2028,19 @@ module hsf_top_tb;
   // round sends LOOKUPs and the ADDs and LOOKUPs of BUSY_TAIL at slice s, so that the write buffer of bank s fills
   // while the walker's export waits, and one dual lookup at slice g of a line that s homes, in a set that no ADD
   // of the round changes. The dual lookup follows the stream's start by the LOOKUPs ahead of the ADDs and 4 to 6
-  // cycles more, and its secondary lookup reaches bank s alone.
+  // cycles more, and its secondary lookup reaches bank s alone. A second dual lookup to bank s follows it by 1 or 2
+  // cycles, alternating with each pass through the delays.
   task automatic busy_survivor(int g, int s);
     hsf_request stream [$];
     hsf_request probe;
+    hsf_request follower;
     logic [37:0] x;
     string pattern;
     int counts [int];
+    int follower_counts [3][int];
+    int follow;
+    int first_wait;
+    int judged [3];
     int add_set;
     int lookup_set;
     int first_add;
@@ -2067,9 +2074,11 @@ module hsf_top_tb;
       return;
     end
 
-    section($sformatf("walker seen at bank %0d: %0d rounds of LOOKUPs and ADDs at slice %0d, each with a dual lookup at slice %0d", s, BUSY_ROUNDS, s, g));
+    section($sformatf("walker seen at bank %0d: %0d rounds of LOOKUPs and ADDs at slice %0d, each with two dual lookups at slice %0d", s, BUSY_ROUNDS, s, g));
     lead = BUSY_FIRST_LEAD;
     delay = BUSY_FIRST_DELAY;
+    follow = 1;
+    judged = '{0, 0, 0};
     rounds = 0;
     seen = 0;
     while (rounds < BUSY_ROUNDS && !snap_irq) begin
@@ -2078,8 +2087,10 @@ module hsf_top_tb;
       for (int k = 0; k < lead; k++) pattern = {"L", pattern};
       x = make_line((add_set + 128) % 256, g, survivor_number(g, s));
       probe = send(g, x, 0, OP_LOOKUP, lead + delay);
+      follower = send(g, make_line((add_set + 129) % 256, g, survivor_number(g, s)), 0, OP_LOOKUP, lead + delay + follow);
       send_stream(s, pattern, add_set, lookup_set, stream);
       wait_response(probe);
+      wait_response(follower);
       rounds++;
 
       // judge the dual lookup
@@ -2092,6 +2103,23 @@ module hsf_top_tb;
                        g, g, x, s, latency, lead, probe.accept_cycle - stream[0].accept_cycle));
       end
 
+      // Judge the second only when the first waited fewer cycles than lie between them, so that nothing is queued
+      // ahead of the second's secondary lookup when it reaches bank s.
+      latency = int'(follower.response_cycle - follower.accept_cycle);
+      first_wait = int'(probe.response_cycle - probe.accept_cycle) - 9;
+      if (follower.accept_cycle != probe.accept_cycle + follow) begin
+        fail($sformatf("bench: slice %0d dual lookups accepted %0d cycles apart, not %0d", g, follower.accept_cycle - probe.accept_cycle, follow));
+      end else if (first_wait < follow) begin
+        judged[follow]++;
+        follower_counts[follow][latency] = follower_counts[follow].exists(latency) ? follower_counts[follow][latency] + 1 : 1;
+        dual_measured++;
+        if (latency > dual_latency_max) dual_latency_max = latency;
+        if (latency > 10) begin
+          fail($sformatf("rejoin walk of bank %0d: slice %0d dual lookup of %h, %s another to bank %0d that waited %0d, answered in %0d cycles (limit 10), %0d LOOKUPs ahead of the ADDs, sent %0d cycles after the stream",
+                         g, g, follower.addr, behind_text(follow), s, first_wait, latency, lead, follower.accept_cycle - stream[0].accept_cycle));
+        end
+      end
+
       // The first two ADDs can lose a slot only to the walker, since the buffer is not full before them.
       first_add = lead;
       if (lost_slot(stream, first_add) || lost_slot(stream, first_add + 1)) seen++;
@@ -2102,10 +2130,17 @@ module hsf_top_tb;
       end else begin
         delay = BUSY_FIRST_DELAY;
         lead = (lead < BUSY_LAST_LEAD) ? lead + 1 : BUSY_FIRST_LEAD;
+        if (lead == BUSY_FIRST_LEAD) follow = 3 - follow;
       end
     end
     section($sformatf("rejoin walk of bank %0d: %0d rounds at slice %0d, the walker's cycle at the first or second ADD in %0d, dual lookups answered%s cycles",
                       g, rounds, s, seen, spread(counts)));
+    section($sformatf("rejoin walk of bank %0d: second dual lookups judged 1 cycle behind %0d, answered%s cycles, 2 cycles behind %0d, answered%s cycles",
+                      g, judged[1], spread(follower_counts[1]), judged[2], spread(follower_counts[2])));
+    if (judged[1] < BUSY_MIN_JUDGED || judged[2] < BUSY_MIN_JUDGED) begin
+      fail($sformatf("bench: %0d and %0d second dual lookups 1 and 2 cycles behind the first were judged at bank %0d in the rejoin walk of bank %0d, fewer than %0d",
+                     judged[1], judged[2], s, g, BUSY_MIN_JUDGED));
+    end
     if (seen < BUSY_MIN_SEEN) begin
       fail($sformatf("bench: the walker's cycle fell at the first or second ADD of slice %0d in %0d of %0d rounds of the rejoin walk of bank %0d, fewer than %0d",
                      s, seen, rounds, g, BUSY_MIN_SEEN));
@@ -2179,7 +2214,7 @@ module hsf_top_tb;
     end
     section($sformatf("%0d dual lookups measured, %0d of those during walks not answered in 9 cycles", dual_measured, dual_not_nine));
     test_busy();
-    walker_turns();
+    walker_turns('{0, 1, 2});
     test_walk();
   endtask
 
@@ -2280,11 +2315,11 @@ module hsf_top_tb;
     $display("FIGURE dual_lookup_latency_cycles %0d", dual_latency_max);
   endfunction
 
-  // lone LOOKUPs at the walker's turn, with the survivor's victim table full
-  localparam int TURN_SETS = 5;
+  // lone LOOKUPs at the walker's turn, and LOOKUPs one or two cycles behind a lone one, with the survivor's victim table full
   localparam int TURN_FIRST_SETS = 64;
   localparam int TURN_FIRST_OFFSET = -8;
   localparam int TURN_LAST_OFFSET = 3;
+  localparam int TURN_MIN_JUDGED = 8;
   localparam int TURN_DONE_AFTER_ADD = 6;
   localparam int TURN_ADD_ANSWER = 14;
   localparam int TURN_IDLE = 2;
@@ -2293,6 +2328,7 @@ module hsf_top_tb;
   localparam int VICTIM_TABLE_ENTRIES = 32;
 
   int turn_adds;
+  int turn_sets;
 
   function automatic string offset_text(int offset);
     if (offset == 0) return "on the edge of";
@@ -2302,10 +2338,24 @@ module hsf_top_tb;
     return $sformatf("%0d edges after", offset);
   endfunction
 
+  function automatic string behind_text(int count);
+    if (count == 1) return "1 cycle behind";
+    return $sformatf("%0d cycles behind", count);
+  endfunction
+
+  function automatic string lead_text(int lead);
+    if (lead == 0) return "alone";
+    return {behind_text(lead), " a lone LOOKUP"};
+  endfunction
+
+  function automatic bit in_turn_sets(logic [37:0] addr, int first_set);
+    return addr[7:0] >= first_set && addr[7:0] < first_set + turn_sets;
+  endfunction
+
   // a new line of bank s outside the sets that receive inserts
   function automatic logic [37:0] turn_line(int s, int first_set);
     int set;
-    do set = rng.below(256); while (set >= first_set && set < first_set + TURN_SETS);
+    do set = rng.below(256); while (set >= first_set && set < first_set + turn_sets);
     return make_line(set, s);
   endfunction
 
@@ -2336,43 +2386,71 @@ module hsf_top_tb;
     turn_adds++;
   endtask
 
-  // rebuild of bank g into survivor s, whose sets are all full and whose victim table is full
-  task automatic walker_turn(int g, int s);
+  // Send the round's LOOKUPs: the probe on edge planned and, for a lead, a lone LOOKUP of an own line that many
+  // edges ahead of it. The completion is placed at offset from the probe's planned edge.
+  task automatic turn_lookups(int s, logic [37:0] x, logic [37:0] ahead_line, int lead, bit dual, int offset, longint planned,
+                              output hsf_request ahead, output hsf_request probe);
+    ahead = null;
+    if (lead > 0) ahead = send(s, ahead_line, 0, OP_LOOKUP, int'(planned - lead - 1 - cycle), MEASURE_WALK);
+    probe = send(s, x, 0, OP_LOOKUP, int'(planned - 1 - cycle), dual ? MEASURE_WALK_DUAL : MEASURE_WALK);
+    fabric_pulses.push_back(planned + offset);
+  endtask
+
+  // Rebuild of bank g into survivor s, whose sets are all full and whose victim table is full. Each round ends with a
+  // LOOKUP in the set of the waiting insert, alone or lead cycles behind a lone LOOKUP, for every lead given.
+  task automatic walker_turn(int g, int s, int leads [$]);
     hsf_request r;
     hsf_request probe;
+    hsf_request ahead;
     logic [37:0] own [$];
     logic [37:0] migrating [$];
+    logic [37:0] elsewhere [$];
     logic [37:0] added_lines [$];
     logic [37:0] choices [$];
     logic [37:0] x;
     bit reached_own [int];
     bit reached_dual [int];
+    int own_spread [3][int];
+    int dual_spread [3][int];
     int first_set;
+    int rounds;
     int index;
     int set;
     int limit;
     int latency;
     int actual;
-    bit alone;
+    int lead;
+    int judged_count [6];
+    bit applied;
+    bit judged;
     bit waited;
     string kind;
+    string order;
     longint done_before;
     longint planned;
+    longint reference;
     longint start;
     longint taken;
 
     fresh_start();
 
+    // Give each round's insert half a set more than it needs, because a completion that an ADD leaves frees one more.
+    rounds = (TURN_LAST_OFFSET - TURN_FIRST_OFFSET + 1) * leads.size() * 2;
+    judged_count = '{0, 0, 0, 0, 0, 0};
+    turn_sets = (3 * rounds / 2 + WAYS - 1) / WAYS;
+
     // Take the first set from the start of the bank, so that the walk reaches it well within the 300 cycles.
     first_set = rng.below(TURN_FIRST_SETS);
     section($sformatf("walker's turn, bank %0d into bank %0d: bank %0d full, sets %0d to %0d of bank %0d with 8 lines each, all for bank %0d",
-                      g, s, s, first_set, first_set + TURN_SETS - 1, g, s));
+                      g, s, s, first_set, first_set + turn_sets - 1, g, s));
     fill(s, 0, 255, 8, s);
-    fill(g, first_set, first_set + TURN_SETS - 1, 8, g, 0, survivor_number(g, s));
+    fill(g, first_set, first_set + turn_sets - 1, 8, g, 0, survivor_number(g, s));
     drain(60000);
     drain_victims();
     own = pool[s];
     migrating = pool[g];
+    elsewhere.delete();
+    foreach (own[i]) if (!in_turn_sets(own[i], first_set)) elsewhere.push_back(own[i]);
     fabric_latency = 16;
     fabric_latency_max = 16;
 
@@ -2407,86 +2485,137 @@ module hsf_top_tb;
     turn_adds = 0;
     start_rebuild(g, 0);
     tick(300);
-    section($sformatf("300 cycles after the REBUILD write: each round 3 lone ADDs, then a lone LOOKUP with a completion %0d to %0d edges from its acceptance",
-                      TURN_FIRST_OFFSET, TURN_LAST_OFFSET));
+    order = "";
+    foreach (leads[i]) begin
+      if (i > 0) order = {order, ", "};
+      order = {order, lead_text(leads[i])};
+    end
+    section($sformatf("300 cycles after the REBUILD write: each round 3 lone ADDs, then a LOOKUP (%s) with a completion %0d to %0d edges from its acceptance",
+                      order, TURN_FIRST_OFFSET, TURN_LAST_OFFSET));
     walk_lone.delete();
     walk_dual.delete();
     for (int offset = TURN_FIRST_OFFSET; offset <= TURN_LAST_OFFSET; offset++) begin
-      for (int dual = 0; dual < 2; dual++) begin
-        // Every completion frees one entry, which an ADD or the waiting insert takes.
-        index = int'(bi_completed - done_before) - turn_adds;
-        if (index >= TURN_SETS * WAYS) begin
-          fail($sformatf("bench: all %0d inserts into bank %0d granted before the last round", TURN_SETS * WAYS, s));
-          break;
-        end
-        set = first_set + index / WAYS;
-        choices.delete();
-        if (dual) begin
-          foreach (migrating[i]) if (migrating[i][7:0] == set[7:0]) choices.push_back(migrating[i]);
-        end else begin
-          foreach (own[i]) if (own[i][7:0] == set[7:0]) choices.push_back(own[i]);
-        end
-        x = choices[rng.below(choices.size())];
-
-        probe = null;
-        for (int k = 0; k < 3; k++) begin
-          turn_add(s, first_set, r);
-          added_lines.push_back(r.addr);
-          if (k == 2 && offset < -TURN_IDLE) begin
-            // The completion comes before the ADD's answer, so the LOOKUP is placed from the ADD's usual latency.
-            planned = r.accept_cycle + TURN_ADD_ANSWER + TURN_IDLE + 1;
-            probe = send(s, x, 0, OP_LOOKUP, int'(planned - 1 - cycle), dual ? MEASURE_WALK_DUAL : MEASURE_WALK);
-            fabric_pulses.push_back(planned + offset);
+      foreach (leads[l]) begin
+        lead = leads[l];
+        for (int dual = 0; dual < 2; dual++) begin
+          // Every completion frees one entry, which an ADD or the waiting insert takes.
+          index = int'(bi_completed - done_before) - turn_adds;
+          if (index >= turn_sets * WAYS) begin
+            fail($sformatf("bench: all %0d inserts into bank %0d granted before the last round", turn_sets * WAYS, s));
+            break;
           end
-          turn_answer(r);
-          if (k == 2 && r.response_cycle - r.accept_cycle != TURN_ADD_ANSWER) begin
-            section($sformatf("third ADD answered in %0d cycles, not %0d", r.response_cycle - r.accept_cycle, TURN_ADD_ANSWER));
+          set = first_set + index / WAYS;
+          choices.delete();
+          if (dual) begin
+            foreach (migrating[i]) if (migrating[i][7:0] == set[7:0]) choices.push_back(migrating[i]);
+          end else begin
+            foreach (own[i]) if (own[i][7:0] == set[7:0]) choices.push_back(own[i]);
           end
-          if (k < 2) tick(TURN_IDLE);
-        end
-        if (probe == null) begin
-          planned = r.response_cycle + TURN_IDLE + 1;
-          probe = send(s, x, 0, OP_LOOKUP, int'(planned - 1 - cycle), dual ? MEASURE_WALK_DUAL : MEASURE_WALK);
-          fabric_pulses.push_back(planned + offset);
-        end
-        wait_response(probe);
-        start = cycle;
-        while (fabric_pulses.size() != 0 || last_done_cycle < planned + offset) begin
-          tick();
-          if (cycle - start > 100) fatal("bench: the round's completion was not given");
-        end
+          x = choices[rng.below(choices.size())];
 
-        latency = int'(probe.response_cycle - probe.accept_cycle);
-        actual = int'(last_done_cycle - probe.accept_cycle);
-        alone = probe.accept_cycle > r.response_cycle;
-        waited = r.response_cycle > r.accept_cycle + TURN_DONE_AFTER_ADD;
-        limit = dual ? 10 : 6;
-        if (dual) kind = "dual lookup of migrating line";
-        else kind = "LOOKUP of own line";
-        section($sformatf("%s %h in set %0d, completion %s its acceptance: %0d cycles", kind, x, set, offset_text(actual), latency));
-
-        // Judge only a LOOKUP after the third ADD's answer, and only when that ADD had to wait for a victim-table entry.
-        if (!alone) begin
-          section("that LOOKUP was accepted before the third ADD's answer, so it is not judged");
-        end else if (!waited) begin
-          section("the third ADD found a free victim-table entry, so that LOOKUP is not judged");
-        end else begin
-          if (dual) reached_dual[actual] = 1;
-          else reached_own[actual] = 1;
-          if (latency > limit) begin
-            fail($sformatf("walker's turn, rebuild of bank %0d: slice %0d %s %h answered in %0d cycles (limit %0d), completion %s its acceptance", g, s,
-                           kind, x, latency, limit, offset_text(actual)));
+          // The LOOKUPs follow the third ADD's answer by two idle cycles. When the completion must come before that
+          // answer, they are placed from the ADD's usual latency.
+          probe = null;
+          for (int k = 0; k < 3; k++) begin
+            turn_add(s, first_set, r);
+            added_lines.push_back(r.addr);
+            if (k == 2 && offset < -(TURN_IDLE + lead)) begin
+              planned = r.accept_cycle + TURN_ADD_ANSWER + TURN_IDLE + 1 + lead;
+              turn_lookups(s, x, elsewhere[rng.below(elsewhere.size())], lead, dual, offset, planned, ahead, probe);
+            end
+            turn_answer(r);
+            if (k == 2 && r.response_cycle - r.accept_cycle != TURN_ADD_ANSWER) begin
+              section($sformatf("third ADD answered in %0d cycles, not %0d", r.response_cycle - r.accept_cycle, TURN_ADD_ANSWER));
+            end
+            if (k < 2) tick(TURN_IDLE);
           end
+          if (probe == null) begin
+            planned = r.response_cycle + TURN_IDLE + 1 + lead;
+            turn_lookups(s, x, elsewhere[rng.below(elsewhere.size())], lead, dual, offset, planned, ahead, probe);
+          end
+          wait_response(probe);
+          start = cycle;
+          while (fabric_pulses.size() != 0 || last_done_cycle < planned + offset) begin
+            tick();
+            if (cycle - start > 100) fatal("bench: the round's completion was not given");
+          end
+
+          // Take the completion's offset from the edge planned for the round's LOOKUP, which is the edge of its
+          // acceptance unless the port held it back.
+          latency = int'(probe.response_cycle - probe.accept_cycle);
+          reference = (lead > 0) ? ahead.accept_cycle + lead : probe.accept_cycle;
+          actual = int'(last_done_cycle - reference);
+          waited = r.response_cycle > r.accept_cycle + TURN_DONE_AFTER_ADD;
+          limit = dual ? 10 : 6;
+          if (dual) kind = "dual lookup of migrating line";
+          else kind = "LOOKUP of own line";
+          if (dual) dual_spread[lead][latency] = dual_spread[lead].exists(latency) ? dual_spread[lead][latency] + 1 : 1;
+          else own_spread[lead][latency] = own_spread[lead].exists(latency) ? own_spread[lead][latency] + 1 : 1;
+          section($sformatf("%s %h in set %0d, %s, completion %s its acceptance: %0d cycles", kind, x, set, lead_text(lead), offset_text(actual), latency));
+
+          // A round counts when the third ADD had to wait for a victim-table entry and the LOOKUPs followed its answer.
+          // Its LOOKUP is judged only when nothing was queued ahead of it.
+          applied = 0;
+          judged = 0;
+          if (lead == 0 && probe.accept_cycle <= r.response_cycle) begin
+            section("that LOOKUP was accepted before the third ADD's answer, so it is not judged");
+          end else if (lead > 0 && ahead.accept_cycle <= r.response_cycle) begin
+            section("the lone LOOKUP was accepted before the third ADD's answer, so the round does not count");
+          end else if (!waited) begin
+            section("the third ADD found a free victim-table entry, so the round does not count");
+          end else begin
+            applied = 1;
+            if (lead > 0 && probe.accept_cycle != reference) begin
+              section($sformatf("the port took the LOOKUPs %0d cycles apart, not %0d, so the second is not judged", probe.accept_cycle - ahead.accept_cycle, lead));
+            end else if (lead > 0 && ahead.response_cycle - ahead.accept_cycle - 5 >= lead) begin
+              section($sformatf("the lone LOOKUP was answered in %0d cycles, so the round's LOOKUP queued behind it and is not judged", ahead.response_cycle - ahead.accept_cycle));
+            end else begin
+              judged = 1;
+            end
+          end
+          if (applied) begin
+            if (dual) reached_dual[actual * 4 + lead] = 1;
+            else reached_own[actual * 4 + lead] = 1;
+            if (lead > 0 && ahead.response_cycle - ahead.accept_cycle > 6) begin
+              fail($sformatf("walker's turn, rebuild of bank %0d: slice %0d lone LOOKUP %h ahead of the round's LOOKUP answered in %0d cycles (limit 6)", g, s,
+                             ahead.addr, ahead.response_cycle - ahead.accept_cycle));
+            end
+          end
+          if (judged) begin
+            judged_count[dual * 3 + lead]++;
+            if (latency > limit) begin
+              fail($sformatf("walker's turn, rebuild of bank %0d: slice %0d %s %h, %s, answered in %0d cycles (limit %0d), completion %s its acceptance", g, s,
+                             kind, x, lead_text(lead), latency, limit, offset_text(actual)));
+            end
+          end
+          tick(TURN_SETTLE);
         end
-        tick(TURN_SETTLE);
       end
     end
-    section($sformatf("walker's turn at bank %0d: lookups of own lines answered%s cycles, dual lookups%s cycles", s, spread(walk_lone), spread(walk_dual)));
+    foreach (leads[l]) begin
+      lead = leads[l];
+      section($sformatf("walker's turn at bank %0d, LOOKUPs %s: own lines answered%s cycles, migrating lines%s cycles", s, lead_text(lead),
+                        spread(own_spread[lead]), spread(dual_spread[lead])));
+    end
     walk_lone.delete();
     walk_dual.delete();
     for (int offset = TURN_FIRST_OFFSET; offset <= TURN_LAST_OFFSET; offset++) begin
-      if (!reached_own.exists(offset)) fail($sformatf("walker's turn: no lone LOOKUP of an own line had its completion %s its acceptance", offset_text(offset)));
-      if (!reached_dual.exists(offset)) fail($sformatf("walker's turn: no lone dual lookup had its completion %s its acceptance", offset_text(offset)));
+      foreach (leads[l]) begin
+        lead = leads[l];
+        if (!reached_own.exists(offset * 4 + lead)) begin
+          fail($sformatf("walker's turn: no round with a LOOKUP of an own line %s had its completion %s its acceptance", lead_text(lead), offset_text(offset)));
+        end
+        if (!reached_dual.exists(offset * 4 + lead)) begin
+          fail($sformatf("walker's turn: no round with a dual lookup %s had its completion %s its acceptance", lead_text(lead), offset_text(offset)));
+        end
+      end
+    end
+    foreach (leads[l]) begin
+      lead = leads[l];
+      if (judged_count[lead] < TURN_MIN_JUDGED || judged_count[3 + lead] < TURN_MIN_JUDGED) begin
+        fail($sformatf("walker's turn: %0d LOOKUPs of own lines and %0d dual lookups %s judged, fewer than %0d", judged_count[lead], judged_count[3 + lead],
+                       lead_text(lead), TURN_MIN_JUDGED));
+      end
     end
 
     section("completions released");
@@ -2494,7 +2623,7 @@ module hsf_top_tb;
     finish_rebuild(g, 40000, taken);
     wait_off(g);
     choices.delete();
-    foreach (own[i]) if (own[i][7:0] >= first_set && own[i][7:0] < first_set + TURN_SETS) choices.push_back(own[i]);
+    foreach (own[i]) if (in_turn_sets(own[i], first_set)) choices.push_back(own[i]);
     check_lines(choices);
     check_lines(migrating);
     check_lines(added_lines);
@@ -2504,8 +2633,8 @@ module hsf_top_tb;
     loose_state.delete();
   endtask
 
-  task automatic walker_turns();
-    for (int g = 0; g < 4; g++) walker_turn(g, survivor_bank(g, rng.below(3)));
+  task automatic walker_turns(int leads [$]);
+    for (int g = 0; g < 4; g++) walker_turn(g, survivor_bank(g, rng.below(3)), leads);
   endtask
 
   // bursts of updates on migrating lines, at whichever slice homes them now
@@ -4089,7 +4218,12 @@ module hsf_top_tb;
       "dual": test_dual();
       "walk": test_walk();
       "walker_turn": begin
-        walker_turns();
+        walker_turns('{0, 1, 2});
+        latency_figures();
+      end
+      "free_lookup": begin
+        walker_turns('{1, 2});
+        test_busy();
         latency_figures();
       end
       "busy": begin
