@@ -164,15 +164,15 @@ and 1 in the response register.
 During a rebuild or rejoin walk the walker's commands share the bank's cycles
 but are not contention. A LOOKUP that waits for no other request, also one
 accepted on the edge right after another request, waits at most one cycle
-more, for the walker's own cycle. It is then answered in at most 6 cycles, or
-at most 10 when its line is migrating. A LOOKUP waits for another request
-when that request is ahead of it at the port or in a full response queue, is
-an ADD, OWN or REMOVE to its set on the edge before, or is a read that went
-ahead of a full write buffer and so put off a write into the LOOKUP's cycle.
-The walker takes a cycle of its own once other requests have gone ahead of
-one of its commands three times while the command could go. A LOOKUP never
-waits behind the walker's write to its set, and the walker's cycle is not
-taken twice from one dual lookup. An ADD, OWN or REMOVE whose cycle the
+more, for the walker's own cycle or for a write that the bank's write buffer
+could put off no longer. It is then answered in at most 6 cycles, or at most
+10 when its line is migrating. A LOOKUP waits for another request when that
+request is ahead of it at the port or in a full response queue, or is an
+ADD, OWN or REMOVE to its set on the edge before. The walker takes a cycle of
+its own once other requests have gone ahead of one of its commands three
+times while the command could go. A LOOKUP never waits behind the walker's
+write to its set, and a dual lookup waits one such cycle in only one of its
+two banks. An ADD, OWN or REMOVE whose cycle the
 walker takes is answered one cycle later. A changing request during a walk
 can also wait for a write-buffer entry that the walker's inserts hold, and
 an allocating one for a victim-table entry.
@@ -772,8 +772,8 @@ the slice port above, ``xb_`` the crossbar, ``ctl_`` the map and status,
    * - ``xb_slk_*``
      - out
      - secondary lookup from this bank: address, destination bank, the
-       response-queue index and ``late`` (the walker's turn took the
-       request's slot at R1 here); one credit returned by the top for each lookup it takes
+       response-queue index and ``late`` (the request lost a slot at R1
+       here); one credit returned by the top for each lookup it takes
    * - ``xb_sli_*``
      - in
      - secondary lookup to be served here, with its source bank, index and

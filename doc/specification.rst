@@ -142,13 +142,13 @@ fixed priority to the first of these that is eligible:
 
 A request or command is eligible when no changing request to its set is one
 cycle ahead of it (a LOOKUP or secondary lookup may follow an insert or
-sweep, see `Write buffer and forwarding`_), when it holds every reservation that it needs (see `Write
-buffer and forwarding`_) and, for an export, when the export engine is free.
+sweep), when it holds every reservation that it needs (see `Write buffer and
+forwarding`_) and, for an export, when the export engine is free.
 The write buffer is full when its words and the reservations of R2 to R4 take
 all four entries. While a full buffer still has a word to write, no request
 that needs an entry is eligible, but a LOOKUP or a secondary lookup is. It
-may go ahead of the write, once. An export is not eligible then, so the
-walker never puts off a write-back into a lookup's slot.
+may go ahead of the write, once. An export is not eligible then, since its
+turn could take a lookup's slot and put the write-back into the next.
 
 The walker's count goes up only in a cycle in which its command is eligible
 and a secondary lookup or slice request takes the slot, and it is cleared
@@ -158,21 +158,22 @@ slot for those cycles. The count stops at 3.
 
 A lookup has one cycle of its latency limit to spare during a walk, and a
 dual lookup has one for both of its banks. The turn may take the cycle of a
-slice LOOKUP or a secondary lookup, but it spares a secondary lookup whose
-primary lost its slot to the turn in its own bank. The requesting bank sends
-this as ``late`` with the secondary lookup. The command is not eligible in a
-cycle in which it spares a late lookup. A bank's turns are at least four
-slots apart, so the three other banks send late lookups to an exporting
-bank in at most three of every four cycles on average. ADD, OWN and REMOVE requests always yield to the turn, since they can
+slice LOOKUP or a secondary lookup, but it spares one that has already lost
+a slot at R1, and a late secondary lookup, whose primary lost a slot at R1 of
+its own bank. The requesting bank sends this as ``late`` with the secondary
+lookup. A late lookup also goes ahead of the write-back that a full buffer
+was given after a read went ahead of it, and the write-back takes the next
+slot instead. The command is not eligible in a cycle in which it spares a
+lookup. ADD, OWN and REMOVE requests always yield to the turn, since they can
 take the victim-table and write-buffer entries that a waiting insert needs,
-and ADDs that arrive just as an entry is freed would otherwise hold an insert
-back for as long as they come.
+and ADDs that arrive just as an entry is freed would otherwise hold an
+insert back for as long as they come.
 
 Each rule has a worst case, and the pipeline model checks all three (see
 `Protocol models`_):
 
-- A full write buffer writes a word within two slots, however many reads
-  arrive.
+- A full write buffer writes a word within two slots that no late
+  secondary lookup takes, however many reads arrive.
 - An eligible walker command loses at most three slots to other reads
   before its turn. The write-backs of a full buffer can take up to four of
   the slots in which it is eligible, so it is granted within eight such
@@ -180,12 +181,11 @@ Each rule has a worst case, and the pipeline model checks all three (see
   not count.
 - A LOOKUP or secondary lookup that waits for no other request waits at R1
   at most one cycle during a walk, also when it arrives right after another
-  request was granted. That cycle can only be the walker's turn, and a late
-  secondary lookup does not wait at R1 for the walker at all. Another
-  request makes a lookup wait when it is a slice update of the lookup's set
-  one cycle ahead, a read that put a full buffer's write-back into the
-  lookup's slot, or a request ahead of it in its port or in a full response
-  queue.
+  request was granted. That cycle is the walker's turn or a full buffer's
+  write-back, never both, and a late secondary lookup waits for neither.
+  Another request makes a lookup wait when it is a slice update of the
+  lookup's set one cycle ahead, or a request ahead of it in its port or in a
+  full response queue.
 
 A LOOKUP therefore meets the limit of 6 cycles during a walk, and a dual
 lookup the limit of 10 (see `Rebuild and dual lookup`_).
@@ -325,11 +325,9 @@ different banks never meet on one wire and need no ordering between them.
 
 This gives 9 cycles against the limit of 10. During a walk the request can
 wait one cycle at R1 of bank 0 or at R1 of bank 3, never both (see `Bank
-pipeline`_), and then takes 10. The cycle is the walker's turn in either
-bank, and bank 3 spares a secondary lookup that bank 0 marks late. Bank g
-in a rebuild, and the survivor that answers in a rejoin, receive only
-exports from the walker, and an export never puts a write-back into a
-lookup's slot. Bank 0 holds its own result from
+pipeline`_), and then takes 10. When the request lost a slot at R1 of bank 0,
+bank 0 marks its secondary lookup late, and bank 3 takes it without a wait
+for the walker or a write-back. Bank 0 holds its own result from
 cycle 4 in its response queue, and later responses wait behind it to keep
 request order. The single unregistered cycle is budgeted in
 `Secondary result`_.
@@ -1149,16 +1147,17 @@ buffer and its forwarding, a two-entry victim table with its reservation, the
 secondary port with two answering banks, the epoch close, and the slot order
 with the walker's count. It holds only the stalls and bypasses described on
 this page. The worst cases of the slot rules in `Bank pipeline`_ are its
-findings, and so are the rule that a bank receives either inserts or exports
-in one walk, the rule that a lookup goes on behind an insert to its set, the
-rule that the turn spares a late secondary lookup, and the rule that an
-export waits for a full buffer's write-back. Without the second a LOOKUP that
-waits for no other request can wait two cycles, and without any of the
-others a late secondary lookup can wait one.
+findings, and so are the rule that a lookup goes on behind an insert to its
+set, the rule that the turn spares a lookup that waited or is late, the rule
+that a late lookup goes ahead of a write-back, and the rule that an export
+waits for a full buffer's write-back. Without the first or last a LOOKUP
+that waits for no other request can wait two cycles, and without the second
+or third a late secondary lookup can wait one.
 
 Neither model holds the ECC datapath, BIST, the timing of the power
-sequencer or a fourth bank. Each counterexample that the models give becomes
-a test in ``tests/cases/``. Their results are in the run records in
+sequencer or a fourth bank. Counterexamples of the protocol become tests in
+``tests/cases/``, and the slot rules' cases are timed by the walker's turn
+and busy survivor parts of ``+test=dual``. Their results are in the run records in
 ``runs/``.
 
 Reference model and testbench

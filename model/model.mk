@@ -17,7 +17,8 @@ RULES_protocol := RULE_REJOIN_CONFIRM RULE_EARLY_EPOCH_DROP RULE_MARK_EXPORTED \
 RULES_pipeline := RULE_REMOVE_RESERVES RULE_SCRUB_UNRESERVED RULE_SET_CONFLICT_WAIT \
                   RULE_R3_FORWARDING RULE_MERGE_BY_INDEX RULE_DRAIN_WAITS \
                   RULE_READS_PASS_FULL RULE_DRAIN_FIRST \
-                  RULE_ONE_COMMAND_KIND RULE_SPARE_LOOKUPS RULE_LOOKUPS_PASS_INSERTS \
+                  RULE_SPARE_LOOKUPS RULE_LOOKUPS_PASS_INSERTS \
+                  RULE_LATE_PASSES_DRAIN \
                   RULE_EXPORT_WAITS_DRAIN
 
 EXPECT_RULE_REJOIN_CONFIRM := invariant "no agent holds a line that the filter lacks" failed
@@ -37,10 +38,10 @@ EXPECT_RULE_MERGE_BY_INDEX := secondary result merged into the wrong response
 EXPECT_RULE_DRAIN_WAITS := R3 read a stale word, so an update is lost
 EXPECT_RULE_READS_PASS_FULL := a free LOOKUP waited two cycles at R1
 EXPECT_RULE_DRAIN_FIRST := a full write buffer gave two slots in a row to reads
-EXPECT_RULE_ONE_COMMAND_KIND := a late secondary lookup waited at R1
 EXPECT_RULE_SPARE_LOOKUPS := a late secondary lookup waited at R1
 EXPECT_RULE_LOOKUPS_PASS_INSERTS := a free LOOKUP waited two cycles at R1
-EXPECT_RULE_EXPORT_WAITS_DRAIN := a late secondary lookup waited at R1
+EXPECT_RULE_EXPORT_WAITS_DRAIN := a free LOOKUP waited two cycles at R1
+EXPECT_RULE_LATE_PASSES_DRAIN := a late secondary lookup waited at R1
 
 .PHONY: model model-rules model-tool
 

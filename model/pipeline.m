@@ -10,9 +10,9 @@ const
   RULE_DRAIN_WAITS: true;
   RULE_READS_PASS_FULL: true;
   RULE_DRAIN_FIRST: true;
-  RULE_ONE_COMMAND_KIND: true;
   RULE_SPARE_LOOKUPS: true;
   RULE_LOOKUPS_PASS_INSERTS: true;
+  RULE_LATE_PASSES_DRAIN: true;
   RULE_EXPORT_WAITS_DRAIN: true;
 
   BUFFER_DEPTH: 4;
@@ -86,11 +86,9 @@ var
   setup: setup_t;
   traffic: traffic_t;
 
-  -- a full buffer's next slot goes to the drain because a slice read went ahead
-  drain_by_slice: boolean;
-
   -- cycles that the port's request and an eligible command have waited, and
-  -- whether the port's request waited for another request
+  -- whether the port's request waited for a slice update of its set or a
+  -- full response queue
   port_wait: wait_t;
   port_contended: boolean;
   command_wait: 0 .. 7;
@@ -285,7 +283,6 @@ begin
   walker_wait := 0;
   command_wait := 0;
   drain_first := false;
-  drain_by_slice := false;
   setup := start_setup;
   if start_setup = SHARED_PORT then
     traffic := FREE;
@@ -319,6 +316,7 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
     walker_first: boolean;
     walker_turn: boolean;
     spared: boolean;
+    late_now: boolean;
     grant_slice: boolean;
     grant_command: boolean;
   begin
@@ -353,8 +351,10 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
       end;
     end;
     spared := false;
+    late_now := false;
     if slice_ok & port.kind = LOOKUP then
-      spared := port.late;
+      spared := port.late | port_wait > 0;
+      late_now := port.late;
     end;
     walker_first := (walker_wait = 3);
     walker_turn := walker_first & command_ok;
@@ -362,11 +362,12 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
       walker_turn := false;
     end;
     grant_command := !blocked & command_ok & (walker_turn | !slice_ok);
-    grant_slice := !blocked & slice_ok & !walker_turn;
+    grant_slice := (!blocked | (RULE_LATE_PASSES_DRAIN & late_now)) & slice_ok & !walker_turn;
 
     -- Check the bounds of the slot rules. A command that a spared LOOKUP
-    -- passes is not counted as eligible in that cycle.
-    if urgent & drain_first & (grant_slice | grant_command) then
+    -- passes is not counted as eligible in that cycle, and a late lookup
+    -- may go ahead of the write-back.
+    if urgent & drain_first & (grant_command | (grant_slice & !late_now)) then
       error "a full write buffer gave two slots in a row to reads";
     end;
     if command_ok & grant_slice & walker_first & !spared then
@@ -389,8 +390,7 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
     end;
 
     -- Note whether the port's request waits for another request: an update
-    -- of its set from the slice, a full response queue, or the drain that a
-    -- slice read put off
+    -- of its set from the slice or a full response queue
     if port.valid & !grant_slice then
       if RULE_SET_CONFLICT_WAIT & r2.valid then
         if changing(r2.kind) & from_slice(r2.kind) & r2.set = port.set then
@@ -400,12 +400,8 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
       if from_slice(port.kind) & queue_count = QUEUE_DEPTH then
         port_contended := true;
       end;
-      if blocked & drain_by_slice then
-        port_contended := true;
-      end;
     end;
     drain_first := urgent & (grant_slice | grant_command);
-    drain_by_slice := urgent & grant_slice;
 
     clear_stage(next);
     if grant_command then
@@ -553,7 +549,7 @@ end;
 ruleset s: set_t; export: boolean do
   rule "walker command"
     !command.valid & setup != SHARED_PORT
-    & (export = (setup = WALKER_EXPORTS) | !RULE_ONE_COMMAND_KIND)
+    & export = (setup = WALKER_EXPORTS)
   ==>
   begin
     command.valid := true;

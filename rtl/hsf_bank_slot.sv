@@ -120,7 +120,9 @@ module hsf_bank_slot
   logic [1:0]         walker_wait;
   logic               walker_first;
   logic               walker_turn;
-  logic               slice_turned;
+  logic               slice_waited;
+  logic               lookup_waited;
+  logic               slice_spared;
   logic               lookup_spared;
   logic               drain_first;
   logic               grant_slice;
@@ -193,16 +195,18 @@ module hsf_bank_slot
   // once, and drain_first then gives the drain the next slot. An export waits
   // for that drain instead, so that the walker never causes it.
   //
-  // A dual lookup has one cycle of the latency limit to spare for both of
-  // its banks, so the turn passes a secondary lookup whose primary already
-  // lost its slot to the turn in its own bank. Changing requests always
-  // yield to the turn, since they could take every entry that a waiting
-  // insert needs.
+  // A lookup has one cycle of the latency limit to spare, and a dual lookup
+  // one for both of its banks. The turn spares a lookup that has already lost
+  // a slot, and a late secondary lookup, whose primary lost one in its own
+  // bank. A late lookup also goes ahead of the drain's slot, which drain_first
+  // keeps for the next one. Changing requests always yield to the turn, since
+  // they could take every entry that a waiting insert needs.
   assign walker_first = (walker_wait == 2'd3);
-  assign lookup_spared = lookup_ok & lookup_late;
-  assign walker_turn = walker_first & command_ok & ~lookup_spared;
+  assign lookup_spared = lookup_ok & (lookup_late | lookup_waited);
+  assign slice_spared = slice_ok & ~slice_changing & slice_waited;
+  assign walker_turn = walker_first & command_ok & ~lookup_spared & ~slice_spared;
   assign grant_command = ~drain_first & command_ok & (walker_turn | (~lookup_ok & ~slice_ok));
-  assign grant_lookup = ~drain_first & lookup_ok & ~walker_turn;
+  assign grant_lookup = (~drain_first | lookup_late) & lookup_ok & ~walker_turn;
   assign grant_slice = ~drain_first & slice_ok & ~lookup_ok & ~walker_turn;
   assign read = grant_command | grant_lookup | grant_slice;
   assign drain = run & wb_pending & ~read;
@@ -245,12 +249,14 @@ module hsf_bank_slot
     end
   end
 
-  // Mark a slice request that lost its slot to the turn, for its secondary lookup
+  // Mark each port's head that lost a slot. It keeps the mark until granted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_turned <= 1'b0;
+      slice_waited <= 1'b0;
+      lookup_waited <= 1'b0;
     end else begin
-      slice_turned <= slice_valid & ~grant_slice & (slice_turned | (walker_turn & slice_ok));
+      slice_waited <= slice_valid & ~grant_slice;
+      lookup_waited <= lookup_valid & ~grant_lookup;
     end
   end
 
@@ -371,7 +377,7 @@ module hsf_bank_slot
       slk_addr <= slice_addr;
       slk_dest <= slice_dest;
       slk_tag <= rq_alloc_index;
-      slk_late <= slice_turned;
+      slk_late <= slice_waited;
     end
   end
 
