@@ -164,7 +164,8 @@ its own bank. The requesting bank sends this as ``late`` with the secondary
 lookup. A late lookup also goes ahead of the write-back that a full buffer
 was given after a read went ahead of it, and the write-back takes the next
 slot instead. The command is not eligible in a cycle in which it spares a
-lookup. ADD, OWN and REMOVE requests always yield to the turn, since they can
+lookup. Late lookups arriving in every cycle therefore hold the walker's
+commands and a full buffer's write-back back for as long as they come. ADD, OWN and REMOVE requests always yield to the turn, since they can
 take the victim-table and write-buffer entries that a waiting insert needs,
 and ADDs that arrive just as an entry is freed would otherwise hold an
 insert back for as long as they come.
