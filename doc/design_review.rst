@@ -413,8 +413,9 @@ as it stands.
        other reads. A LOOKUP or secondary lookup goes ahead of a full write
        buffer once, and the buffer writes in the next slot, while an export
        waits for that write. A lookup is not held behind the walker's
-       write to its set, and the turn spares a secondary lookup whose
-       primary lost its slot to the turn, so a lookup that waits for no
+       write to its set, the turn spares a lookup that already lost a slot
+       and a secondary lookup whose primary lost one, and such a late
+       lookup goes ahead of a write-back, so a lookup that waits for no
        other request waits at most one cycle, and a dual lookup one cycle in
        its two banks together (*Hornbeam-SF specification*, Bank pipeline).
      - ``make model`` (the pipeline model's check of every LOOKUP that waits
@@ -422,7 +423,9 @@ as it stands.
        latency figures of the bench with LOOKUPs during both walks, alone and
        one or two cycles behind another
      - ``make model`` passes; ``+test=dual`` failed before the fix (7 and 12
-       cycles) and passes after it
+       cycles) and passes after it; ``+test=free_lookup`` (a LOOKUP 1 or 2
+       cycles behind another) failed on f6cf18d (7 and 11 cycles) and passes
+       on ece08db
    * - 5
      - A full bank whose 2,048 lines all fall in one class modulo 3, so that
        H3 sends every line to one survivor. Each insert takes that survivor
