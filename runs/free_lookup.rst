@@ -64,12 +64,15 @@ error stop lifted for the runs on f6cf18d:
      - pass, 6 and 10
    * - ``+test=free_lookup``, seeds 2 and 3
      - 37 and 41 errors
-     - see below
+     - pass, 6 and 10
    * - ``+test=dual``, seed 1
      - 37 errors
      - pass, 6 and 10
-   * - ``+test=busy``, seed 8
-     - pass
+   * - ``+test=dual``, seed 2
+     - not run
+     - pass, 6 and 10
+   * - ``+test=busy``, seeds 8 and 9
+     - pass (seed 8; seeds 8 to 12 with the restored part alone)
      - pass, 10
 
 On the mended RTL, seed 1 gives in the walker's turn part, for each rebuilt
