@@ -72,7 +72,8 @@ error stop lifted for the runs on f6cf18d:
      - not run
      - pass, 6 and 10
    * - ``+test=busy``, seeds 8 and 9
-     - pass (seed 8; seeds 8 to 12 with the restored part alone)
+     - fails on the second dual lookups at 11 cycles; without them it
+       passed seeds 8 to 12
      - pass, 10
 
 On the mended RTL, seed 1 gives in the walker's turn part, for each rebuilt
