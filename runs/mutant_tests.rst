@@ -490,3 +490,32 @@ behind it, and a dual lookup stays within 10 cycles unless the export also
 goes ahead of a full write buffer. No port-level case that shows either
 mutant had been found at landing, so both stand as survivors without a
 test.
+
+Draws with lookups that go on behind the walker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` on a clean clone of commit ece08db, with an empty ``HOME``,
+passed both mutant checks (bank 838 s, top 1196 s). Its survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Level
+     - Survivors
+   * - bank
+     - 28, 97, 98 and 106 (``hsf_bank.sv:797``, numbered 107 in the draw
+       before), as above
+   * - top
+     - 3, 11 (``hsf_top_ctrl.sv:630``, numbered 12 before), 21, 92 and 96,
+       as above, and 6 (``hsf_bank.sv:329``, ``lookup_in_late`` of bank 1
+       stuck at 1)
+
+The lone flags are gone from the RTL, and with them survivors 100 and 8 of
+the draw before. The restored busy survivor part of ``+test=dual`` failed on
+both (10 and 9 errors, dual lookups in 11 and 12 cycles) before the flags
+were removed. The new survivor marks every secondary lookup that reaches
+bank 1 late, so the turn there spares them all and they go ahead of a full
+buffer's write-back. Both only make such a lookup earlier. What they delay
+is an export or a write-back at bank 1, neither of which has a limit that
+the bench times, so the mutant stands as a survivor without a test.
