@@ -24,7 +24,8 @@ longer the design's.
      - setup -47.4 ps, hold -102.4 ps, TNS -559.6 ps
    * - global route
      - setup -19.3 ps, hold -21.9 ps, 0 overflow, 41,251 cells
-     - 0 overflow (M2 and M3 at 41%); repair still running at landing
+     - setup -56.6 ps, hold -25.7 ps, TNS -1,147.6 ps, 0 overflow (M2
+       and M3 at 41%)
 
 The worst path after the clock tree is the one of record: from the command
 FIFO's read pointer through its head select and the compare with the set in
@@ -36,5 +37,7 @@ register. The RTL added no gate to that path that it lacked on
 command's eligibility.
 
 The flow was left to go on to detailed routing if global routing ended
-better than -60 ps. Nothing of this run is signed off, and no figure past
-the clock tree is recorded here.
+better than -60 ps, which it did by 3.4 ps, so detailed routing was running
+at landing. Setup at global route is 37 ps worse than on ``bank-route-7``,
+more than its ECO rounds have recovered before, so the path of record may
+need its FIFO head registered. Nothing of this run is signed off.

@@ -75,4 +75,4 @@ bank-route-6,hsf_bank,detailed route (0 markers); first ECO round stopped on GRT
 one-class-probe-2,hsf_bank,synthesis (insert groups placed side by side; runs/probes/group_inserts_2.patch; limits met in the bench; -470.6 ps before wires),-470.6,-697000,,not run,not run,,51989,rebuild_one_class_2.rst
 bank-route-7,hsf_bank,detailed route (0 markers) on the RTL of 36343ff; first ECO round routing at landing,-28.8,,-21.3,0,0,,41251,bank_route_7.rst
 one-class-probe-3,hsf_bank,synthesis (set cache with an insert engine; runs/probes/set_cache_3.patch; limits met in the bench; -298.5 ps before wires),-298.5,-449961,,not run,not run,,49003,rebuild_one_class_3.rst
-bank-route-8,hsf_bank,clock tree on the RTL of ece08db; global route running at landing,-47.4,-559.6,-102.4,0,not run,,,bank_route_8.rst
+bank-route-8,hsf_bank,global route on the RTL of ece08db; detailed route running at landing,-56.6,-1147.6,-25.7,0,not run,,,bank_route_8.rst
