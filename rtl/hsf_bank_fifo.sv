@@ -42,9 +42,15 @@ module hsf_bank_fifo #(
   assign head_valid = stored | in_valid;
   assign head_data = stored ? store[read_ptr] : in_data;
 
-  // Compare the stored head and the arriving entry separately, so that the
-  // wide head select does not sit in front of the compare.
-  assign head_key_match = stored ? (store[read_ptr][KEY_LSB +: KEY_W] == key) : (in_data[KEY_LSB +: KEY_W] == key);
+  // Compare every stored entry and the arriving one with the key, then select
+  // the head's result, so that the read pointer only drives a one-bit select.
+  logic [DEPTH-1:0] entry_match;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_match
+    assign entry_match[e] = (store[e][KEY_LSB +: KEY_W] == key);
+  end
+
+  assign head_key_match = stored ? entry_match[read_ptr] : (in_data[KEY_LSB +: KEY_W] == key);
 
   assign pop = take & stored;
   assign push = in_valid & ~(take & ~stored);

@@ -124,7 +124,11 @@ module hsf_bank_slot
   logic               lookup_waited;
   logic               slice_spared;
   logic               lookup_spared;
+  logic               spared;
+  logic [1:0]         spare_count;
+  logic               spare_spent;
   logic               drain_first;
+  logic               drain_passed;
   logic               grant_slice;
   logic               grant_lookup;
   logic               grant_command;
@@ -197,16 +201,20 @@ module hsf_bank_slot
   //
   // A lookup has one cycle of the latency limit to spare, and a dual lookup
   // one for both of its banks. The turn spares a lookup that has already lost
-  // a slot, and a late secondary lookup, whose primary lost one in its own
-  // bank. A late lookup also goes ahead of the drain's slot, which drain_first
-  // keeps for the next one. Changing requests always yield to the turn, since
-  // they could take every entry that a waiting insert needs.
+  // a slot while eligible, and a late secondary lookup, whose primary lost one
+  // in its own bank. A late lookup also goes ahead of the drain's slot once in
+  // a row. Each walker command spares at most two lookups, so that lookups
+  // arriving in every cycle cannot hold it back. Changing requests always
+  // yield to the turn, since they could take every entry that a waiting
+  // insert needs.
   assign walker_first = (walker_wait == 2'd3);
   assign lookup_spared = lookup_ok & (lookup_late | lookup_waited);
   assign slice_spared = slice_ok & ~slice_changing & slice_waited;
-  assign walker_turn = walker_first & command_ok & ~lookup_spared & ~slice_spared;
+  assign spared = lookup_spared | slice_spared;
+  assign spare_spent = (spare_count == 2'd2);
+  assign walker_turn = walker_first & command_ok & (~spared | spare_spent);
   assign grant_command = ~drain_first & command_ok & (walker_turn | (~lookup_ok & ~slice_ok));
-  assign grant_lookup = (~drain_first | lookup_late) & lookup_ok & ~walker_turn;
+  assign grant_lookup = (~drain_first | (lookup_late & ~drain_passed)) & lookup_ok & ~walker_turn;
   assign grant_slice = ~drain_first & slice_ok & ~lookup_ok & ~walker_turn;
   assign read = grant_command | grant_lookup | grant_slice;
   assign drain = run & wb_pending & ~read;
@@ -234,7 +242,9 @@ module hsf_bank_slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walker_wait <= 2'd0;
+      spare_count <= 2'd0;
       drain_first <= 1'b0;
+      drain_passed <= 1'b0;
       sweep_pass <= '0;
     end else begin
       if (grant_command) begin
@@ -242,21 +252,28 @@ module hsf_bank_slot
       end else if (command_ok & read & ~walker_first) begin
         walker_wait <= walker_wait + 2'd1;
       end
+      if (grant_command) begin
+        spare_count <= 2'd0;
+      end else if (walker_first & command_ok & ~drain_first & spared & ~spare_spent) begin
+        spare_count <= spare_count + 2'd1;
+      end
       drain_first <= wb_urgent & read;
+      drain_passed <= drain_first & grant_lookup;
       if (grant_command & command_sweep) begin
         sweep_pass <= sweep_last ? '0 : sweep_pass + 1'b1;
       end
     end
   end
 
-  // Mark each port's head that lost a slot. It keeps the mark until granted.
+  // Mark each port's head that lost a slot while eligible. It keeps the mark
+  // until granted, but waiting for a credit or an entry sets no mark.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_waited <= 1'b0;
       lookup_waited <= 1'b0;
     end else begin
-      slice_waited <= slice_valid & ~grant_slice;
-      lookup_waited <= lookup_valid & ~grant_lookup;
+      slice_waited <= slice_valid & ~grant_slice & (slice_waited | slice_ok);
+      lookup_waited <= lookup_valid & ~grant_lookup & (lookup_waited | lookup_ok);
     end
   end
 
