@@ -134,6 +134,7 @@ $(foreach stage,$(BANK_LATE),$(eval $(BANK)/$(stage).stamp $(BANK)/$(stage).odb:
 $(foreach stage,$(filter-out 10_cts,$(BANK_LATE)),$(eval $(BANK)/$(stage).stamp $(BANK)/$(stage).odb: private export HSF_CLOCKS_BUILT = 1))
 $(eval $(call openroad_stage,$(BANK),10_cts,cts.tcl,$(BANK)/8_resize.odb))
 $(eval $(call openroad_stage,$(BANK),11_grt,global_route.tcl,$(BANK)/10_cts.odb))
+$(BANK)/10_cts.stamp $(BANK)/11_grt.stamp: flow/tcl/clock_cells.tcl
 $(BANK)/11_grt.stamp $(BANK)/11_grt.odb: private export HSF_UPPER_ADJUSTMENT = M5 0.1 M6 0.0
 $(eval $(call openroad_stage,$(BANK),12_route,detail_route.tcl,$(BANK)/11_grt.odb))
 $(eval $(call openroad_stage,$(BANK),12_extract,extract.tcl,$(BANK)/12_route.odb,$(BANK)/12_route.spef))
@@ -248,6 +249,7 @@ $(foreach stage,$(filter-out 10_cts,$(TOP_LATE)),$(eval $(TOP)/$(stage).stamp $(
 $(eval $(call openroad_stage,$(TOP),10_cts,cts.tcl,$(TOP)/8_resize.odb))
 $(eval $(call openroad_stage,$(TOP),10_balance,balance_route.tcl,$(TOP)/10_cts.odb))
 $(eval $(call openroad_stage,$(TOP),11_grt,global_route.tcl,$(TOP)/10_balance.odb))
+$(TOP)/10_cts.stamp $(TOP)/11_grt.stamp: flow/tcl/clock_cells.tcl
 $(eval $(call openroad_stage,$(TOP),12_route,detail_route.tcl,$(TOP)/11_grt.odb))
 $(eval $(call openroad_stage,$(TOP),12_extract,extract.tcl,$(TOP)/12_route.odb,$(TOP)/12_route.spef))
 $(eval $(call openroad_retry_stage,$(TOP),13_eco,eco.tcl,$(TOP)/12_route.odb))

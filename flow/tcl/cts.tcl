@@ -163,8 +163,11 @@ report_clock_skew -digits 1
 
 # Repair setup at either corner, with the clock multiplexers and gates held. Hold waits for routed parasitics, since its
 # buffers on estimated wires cost the setup paths that share their nets.
-hold_clock_cells 1
+source flow/tcl/clock_cells.tcl
+hold_clock_cells_at_outputs 1
 repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
+hold_clock_cells_at_outputs 0
+hold_clock_cells 1
 detailed_placement
 check_placement
 

@@ -42,26 +42,10 @@ proc settle {report} {
 # Repair slew and capacitance, at the top with a cap on unbuffered wire, then setup and hold, on the global routes.
 # Free the clock multiplexers and gates first, since electrical repair cannot buffer a net with a dont_touch load (RSZ-3006).
 set wire_limit [expr {[info exists ::env(HSF_MAX_WIRE_UM)] ? [list -max_wire_length $::env(HSF_MAX_WIRE_UM)] : {}}]
+source flow/tcl/clock_cells.tcl
 hold_clock_cells 0
 repair_design -slew_margin 10 -cap_margin 10 {*}$wire_limit
 settle $::env(HSF_REPORTS)/congestion_repair.rpt
-
-# Hold the clock gates by their gated clocks alone during timing repair, so that the repairer can move a gate's test
-# enable to a new buffer of the scan-enable tree. A gate held whole stopped the bank's setup repair on that tree
-# (ODB-0370, attempt to disconnect SE of a dont_touch gate) once the per-class poison marks had widened it. The
-# gates' masters are all on the dont-use list, so nothing can resize or swap them.
-proc hold_clock_cells_at_outputs {hold} {
-  hold_clock_cells $hold
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    $inst setDoNotTouch 0
-    foreach pin [$inst getITerms] {
-      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-        [$pin getNet] setDoNotTouch $hold
-      }
-    }
-  }
-}
 
 hold_clock_cells_at_outputs 1
 repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
