@@ -1903,6 +1903,85 @@ module hsf_top_tb;
     drain_victims();
   endtask
 
+  // LOOKUPs at every survivor of bank g's lines that H3 sends to it, until the cycle given
+  task automatic migrating_lookups(int g, int every, longint stop_cycle);
+    logic [37:0] moving [4][$];
+    int run;
+    run = traffic_run;
+    foreach (lines[i]) if (home4(lines[i]) == g) moving[home3(lines[i], g)].push_back(lines[i]);
+    while (run == traffic_run && cycle < stop_cycle) begin
+      tick();
+      if (cycle % every == 0) begin
+        for (int n = 0; n < 4; n++) begin
+          if (n != g && moving[n].size() > 0 && tx_queue[n].size() < 2) void'(send(n, moving[n][rng.below(moving[n].size())], 0, OP_LOOKUP));
+        end
+      end
+    end
+  endtask
+
+  localparam int MIGRATING_WINDOW = 30000;
+  localparam int LOADED_LIMIT = 4000;
+
+  // Every bank full, then a rebuild of bank g under LOOKUPs of its lines every EVERY cycles at each survivor for
+  // MIGRATING_WINDOW cycles. At half rate the LOOKUPs go on after the close stop_cycle the window ends.
+  task automatic migrating_rebuild(int g, int every, output longint taken);
+    longint stop_cycle;
+    logic [31:0] counted;
+    logic [37:0] moved [$];
+    string rate;
+    rate = (every == 1) ? "every cycle" : $sformatf("every %0d cycles", every);
+    fresh_start();
+    section($sformatf("every bank full, rebuild of bank %0d with LOOKUPs of its lines %s at each survivor", g, rate));
+    fill_all(8);
+    fabric_latency = 16;
+    fabric_latency_max = 16;
+    moved.delete();
+    foreach (lines[i]) if (home4(lines[i]) == g) moved.push_back(lines[i]);
+
+    start_rebuild(g, 0);
+    stop_cycle = walk_accept_cycle + MIGRATING_WINDOW;
+    fork
+      migrating_lookups(g, every, stop_cycle);
+    join_none
+    while (!snap_irq && cycle < stop_cycle) tick();
+    if (!snap_irq) begin
+      if (every == 1) fail($sformatf("rebuild of bank %0d under LOOKUPs %s still open when they stopped, %0d cycles after the REBUILD", g, rate, MIGRATING_WINDOW));
+      else section($sformatf("rebuild of bank %0d still open when the LOOKUPs stopped", g));
+    end
+    finish_rebuild(g, 40000, taken);
+    reg_read(REG_REBUILD_CYCLES, counted);
+    section($sformatf("rebuild of bank %0d with LOOKUPs of its lines %s at each survivor: REBUILD_CYCLES %0d", g, rate, counted));
+    if (every > 1 && counted >= LOADED_LIMIT) fail($sformatf("rebuild of bank %0d under LOOKUPs %s took %0d cycles (limit %0d)", g, rate, counted, LOADED_LIMIT));
+    wait_off(g);
+
+    // keep the LOOKUPs, now at the new homes, stop_cycle the window ends
+    if (every > 1 && cycle < stop_cycle) begin
+      fork
+        migrating_lookups(g, every, stop_cycle);
+      join_none
+      while (cycle < stop_cycle) tick();
+      stop_generators();
+      drain();
+    end
+
+    section($sformatf("bank %0d's lines at their new homes", g));
+    check_lines(moved);
+    drain_victims();
+  endtask
+
+  // half rate at every bank with the worst figure, then full rate
+  task automatic migrating_rebuilds(ref longint worst);
+    longint taken;
+    for (int g = 0; g < 4; g++) begin
+      migrating_rebuild(g, 2, taken);
+      if (taken > worst) worst = taken;
+    end
+    for (int g = 0; g < 4; g++) begin
+      migrating_rebuild(g, 1, taken);
+      section($sformatf("rebuild of bank %0d under LOOKUPs of its lines every cycle: %0d cycles", g, taken));
+    end
+  endtask
+
   task automatic test_rebuild(bit loaded);
     int g;
     longint taken;
@@ -1985,6 +2064,7 @@ module hsf_top_tb;
     end
     rebuild_one_class(1, loaded, skewed);
     if (skewed > worst) worst = skewed;
+    if (loaded) migrating_rebuilds(worst);
     if (loaded) $display("FIGURE rebuild_loaded_cycles %0d", worst);
     else $display("FIGURE rebuild_idle_cycles %0d", worst);
   endtask
@@ -2216,6 +2296,79 @@ module hsf_top_tb;
     test_busy();
     walker_turns('{0, 1, 2});
     test_walk();
+    walker_losses();
+  endtask
+
+  // Slots that lookups can take from one walker command: three lost before its turn and two spared at it, and
+  // at the survivor also its own word's write-back and the read that goes ahead of it.
+  localparam int EXPORT_LOSS = 3 + 2;
+  localparam int INSERT_LOSS = 3 + 2 + 2;
+  localparam int CLOSE_ALLOWANCE = 50;
+
+  // lines of bank g with no holder, one list for each survivor that H3 sends them to
+  task automatic loss_lookups(int g, logic [37:0] held [$]);
+    logic [37:0] moving [4][$];
+    int run;
+    foreach (held[i]) moving[home3(held[i], g)].push_back(held[i]);
+    for (int n = 0; n < 3; n++) begin
+      int b;
+      b = survivor_bank(g, n);
+      while (moving[b].size() < 64) moving[b].push_back(make_line(rng.below(256), g, n));
+    end
+    run = traffic_run;
+    while (run == traffic_run) begin
+      tick();
+      for (int b = 0; b < 4; b++) begin
+        if (b != g && tx_queue[b].size() < 2) void'(send(b, moving[b][rng.below(moving[b].size())], 0, OP_LOOKUP));
+      end
+    end
+  endtask
+
+  // Bank g with one line a set, all for survivor s: a rebuild alone, then one under dual lookups at every survivor
+  // in every cycle, which may take at most the slots that the walker's bound gives each export and insert.
+  task automatic walker_loss(int g);
+    int residue;
+    int s;
+    longint alone;
+    longint loaded;
+    longint bound;
+    logic [37:0] held [$];
+    residue = rng.below(3);
+    s = survivor_bank(g, residue);
+
+    fresh_start();
+    section($sformatf("bank %0d with one line a set, all for survivor %0d: rebuild alone", g, s));
+    fill(g, 0, 255, 1, g, 0, residue);
+    drain();
+    drain_victims();
+    fabric_latency = 16;
+    fabric_latency_max = 16;
+    start_rebuild(g, 0);
+    finish_rebuild(g, 20000, alone);
+    wait_off(g);
+
+    fresh_start();
+    section($sformatf("bank %0d with one line a set, all for survivor %0d: rebuild under dual lookups in every cycle", g, s));
+    fill(g, 0, 255, 1, g, 0, residue);
+    drain();
+    drain_victims();
+    held = lines;
+    start_rebuild(g, 0);
+    bound = alone + 256 * EXPORT_LOSS + 256 * INSERT_LOSS + CLOSE_ALLOWANCE;
+    fork
+      loss_lookups(g, held);
+    join_none
+    while (!snap_irq && cycle < walk_accept_cycle + bound) tick();
+    if (!snap_irq) fail($sformatf("rebuild of bank %0d still open %0d cycles after the REBUILD under dual lookups, over %0d alone and the walker's bound", g, bound, alone));
+    finish_rebuild(g, 40000, loaded);
+    wait_off(g);
+    section($sformatf("bank %0d, one line a set for survivor %0d: %0d cycles alone, %0d under dual lookups, bound %0d", g, s, alone, loaded, bound));
+    check_lines(held);
+    drain_victims();
+  endtask
+
+  task automatic walker_losses();
+    for (int g = 0; g < 4; g++) walker_loss(g);
   endtask
 
   function automatic string spread(int counts [int]);
@@ -4215,8 +4368,15 @@ module hsf_top_tb;
       "ecc": test_ecc();
       "rebuild_idle": test_rebuild(0);
       "rebuild_loaded": test_rebuild(1);
+      "migrating": begin
+        longint worst;
+        worst = 0;
+        migrating_rebuilds(worst);
+        section($sformatf("worst rebuild under LOOKUPs of its lines at half rate: %0d cycles", worst));
+      end
       "dual": test_dual();
       "walk": test_walk();
+      "walker_loss": walker_losses();
       "walker_turn": begin
         walker_turns('{0, 1, 2});
         latency_figures();
