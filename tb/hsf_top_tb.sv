@@ -2359,7 +2359,10 @@ module hsf_top_tb;
       loss_lookups(g, held);
     join_none
     while (!snap_irq && cycle < walk_accept_cycle + bound) tick();
-    if (!snap_irq) fail($sformatf("rebuild of bank %0d still open %0d cycles after the REBUILD under dual lookups, over %0d alone and the walker's bound", g, bound, alone));
+    if (!snap_irq) begin
+      fail($sformatf("rebuild of bank %0d still open %0d cycles after the REBUILD under dual lookups, over %0d alone and the walker's bound", g, bound, alone));
+      stop_generators();
+    end
     finish_rebuild(g, 40000, loaded);
     wait_off(g);
     section($sformatf("bank %0d, one line a set for survivor %0d: %0d cycles alone, %0d under dual lookups, bound %0d", g, s, alone, loaded, bound));
