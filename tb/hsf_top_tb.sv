@@ -2303,10 +2303,11 @@ module hsf_top_tb;
   // at the survivor also its own word's write-back and the read that goes ahead of it.
   localparam int EXPORT_LOSS = 3 + 2;
   localparam int INSERT_LOSS = 3 + 2 + 2;
+  localparam int PLAIN_LOSS = 3;
   localparam int CLOSE_ALLOWANCE = 50;
 
   // lines of bank g with no holder, one list for each survivor that H3 sends them to
-  task automatic loss_lookups(int g, logic [37:0] held [$]);
+  task automatic loss_lookups(int g, logic [37:0] held [$], int skip);
     logic [37:0] moving [4][$];
     int run;
     foreach (held[i]) moving[home3(held[i], g)].push_back(held[i]);
@@ -2319,20 +2320,18 @@ module hsf_top_tb;
     while (run == traffic_run) begin
       tick();
       for (int b = 0; b < 4; b++) begin
-        if (b != g && tx_queue[b].size() < 2) void'(send(b, moving[b][rng.below(moving[b].size())], 0, OP_LOOKUP));
+        if (b != g && b != skip && tx_queue[b].size() < 2) void'(send(b, moving[b][rng.below(moving[b].size())], 0, OP_LOOKUP));
       end
     end
   endtask
 
-  // Bank g with one line a set, all for survivor s: a rebuild alone, then one under dual lookups at every survivor
-  // in every cycle, which may take at most the slots that the walker's bound gives each export and insert.
+  // Bank g with one line a set, all for survivor s: a rebuild alone, then two under dual lookups in every cycle,
+  // which may take at most the slots that the walker's bound gives each export and insert. Lookups from the
+  // survivors other than s never lose a slot in their own banks, so none is late and none is spared.
   task automatic walker_loss(int g);
     int residue;
     int s;
     longint alone;
-    longint loaded;
-    longint bound;
-    logic [37:0] held [$];
     residue = rng.below(3);
     s = survivor_bank(g, residue);
 
@@ -2347,25 +2346,36 @@ module hsf_top_tb;
     finish_rebuild(g, 20000, alone);
     wait_off(g);
 
+    loaded_loss(g, residue, -1, alone + 256 * EXPORT_LOSS + 256 * INSERT_LOSS + CLOSE_ALLOWANCE, alone);
+    loaded_loss(g, residue, s, alone + 256 * PLAIN_LOSS + CLOSE_ALLOWANCE, alone);
+  endtask
+
+  // A rebuild of bank g, filled as in walker_loss, under dual lookups in every cycle at every survivor but skip.
+  task automatic loaded_loss(int g, int residue, int skip, longint bound, longint alone);
+    int s;
+    longint loaded;
+    logic [37:0] held [$];
+    string where;
+    s = survivor_bank(g, residue);
+    where = (skip < 0) ? "every survivor" : $sformatf("the survivors other than %0d", skip);
     fresh_start();
-    section($sformatf("bank %0d with one line a set, all for survivor %0d: rebuild under dual lookups in every cycle", g, s));
+    section($sformatf("bank %0d with one line a set, all for survivor %0d: rebuild under dual lookups in every cycle at %s", g, s, where));
     fill(g, 0, 255, 1, g, 0, residue);
     drain();
     drain_victims();
     held = lines;
     start_rebuild(g, 0);
-    bound = alone + 256 * EXPORT_LOSS + 256 * INSERT_LOSS + CLOSE_ALLOWANCE;
     fork
-      loss_lookups(g, held);
+      loss_lookups(g, held, skip);
     join_none
     while (!snap_irq && cycle < walk_accept_cycle + bound) tick();
     if (!snap_irq) begin
-      fail($sformatf("rebuild of bank %0d still open %0d cycles after the REBUILD under dual lookups, over %0d alone and the walker's bound", g, bound, alone));
+      fail($sformatf("rebuild of bank %0d still open %0d cycles after the REBUILD under dual lookups at %s, over %0d alone and the walker's bound", g, bound, where, alone));
       stop_generators();
     end
     finish_rebuild(g, 40000, loaded);
     wait_off(g);
-    section($sformatf("bank %0d, one line a set for survivor %0d: %0d cycles alone, %0d under dual lookups, bound %0d", g, s, alone, loaded, bound));
+    section($sformatf("bank %0d, one line a set for survivor %0d: %0d cycles alone, %0d under dual lookups at %s, bound %0d", g, s, alone, loaded, where, bound));
     check_lines(held);
     drain_victims();
   endtask
