@@ -1923,7 +1923,7 @@ module hsf_top_tb;
   localparam int LOADED_LIMIT = 4000;
 
   // Every bank full, then a rebuild of bank g under LOOKUPs of its lines every EVERY cycles at each survivor for
-  // MIGRATING_WINDOW cycles. At half rate the LOOKUPs go on after the close stop_cycle the window ends.
+  // MIGRATING_WINDOW cycles. At half rate the LOOKUPs go on after the close until the window ends.
   task automatic migrating_rebuild(int g, int every, output longint taken);
     longint stop_cycle;
     logic [31:0] counted;
@@ -1954,7 +1954,7 @@ module hsf_top_tb;
     if (every > 1 && counted >= LOADED_LIMIT) fail($sformatf("rebuild of bank %0d under LOOKUPs %s took %0d cycles (limit %0d)", g, rate, counted, LOADED_LIMIT));
     wait_off(g);
 
-    // keep the LOOKUPs, now at the new homes, stop_cycle the window ends
+    // keep the LOOKUPs, now at the new homes, until the window ends
     if (every > 1 && cycle < stop_cycle) begin
       fork
         migrating_lookups(g, every, stop_cycle);
@@ -2306,7 +2306,7 @@ module hsf_top_tb;
   localparam int PLAIN_LOSS = 3;
   localparam int CLOSE_ALLOWANCE = 50;
 
-  // lines of bank g with no holder, one list for each survivor that H3 sends them to
+  // LOOKUPs in every cycle at each survivor but skip, of held lines of bank g and of lines that no agent holds
   task automatic loss_lookups(int g, logic [37:0] held [$], int skip);
     logic [37:0] moving [4][$];
     int run;
