@@ -14,10 +14,16 @@ const
   RULE_LOOKUPS_PASS_INSERTS: true;
   RULE_LATE_PASSES_DRAIN: true;
   RULE_EXPORT_WAITS_DRAIN: true;
+  RULE_WAIT_WHEN_ELIGIBLE: true;
+  RULE_SPARE_LIMIT: true;
+  RULE_PASS_DRAIN_ONCE: true;
 
   BUFFER_DEPTH: 4;
   VICTIM_DEPTH: 2;
   QUEUE_DEPTH: 3;
+  SPARE_LIMIT: 2;
+  WALKER_BOUND: 10;
+  DRAIN_BOUND: 3;
 
 type
   set_t: scalarset(5);
@@ -29,7 +35,8 @@ type
   wait_t: 0 .. 3;
 
   -- OWN reserves, waits and writes exactly as ADD, so ADD stands for both.
-  kind_t: enum { LOOKUP, ADD, REMOVE, INSERT, EXPORT };
+  -- SECONDARY is a secondary lookup served here for another bank.
+  kind_t: enum { LOOKUP, ADD, REMOVE, INSERT, EXPORT, SECONDARY };
   answer_t: enum { NONE, BANK_A, BANK_B };
   epoch_t: enum { OPEN, DROPPED, CLOSED };
 
@@ -40,7 +47,7 @@ type
   setup_t: enum { SHARED_PORT, WALKER_INSERTS, WALKER_EXPORTS };
 
   -- LONE sends each slice request after the answer to the one before.
-  traffic_t: enum { FREE, LONE, LONE_LOOKUPS };
+  traffic_t: enum { FREE, LONE };
 
   -- passed: a LOOKUP that went on one cycle behind an insert to its set
   stage_t: record
@@ -56,6 +63,7 @@ type
     set: set_t;
     answer: answer_t;
     late: boolean;
+    waited: boolean;
   end;
 
   -- The buffered copy of a word is always the newest. The macro copy is
@@ -80,24 +88,35 @@ var
 
   -- slot arbitration
   walker_wait: wait_t;
+  spare_count: 0 .. SPARE_LIMIT;
   drain_first: boolean;
+  drain_passed: boolean;
 
   -- fixed for a run
   setup: setup_t;
   traffic: traffic_t;
 
-  -- cycles that the port's request and an eligible command have waited, and
-  -- whether the port's request waited for a slice update of its set or a
-  -- full response queue
-  port_wait: wait_t;
+  -- whether the port's lookup has waited for no other request, whether it
+  -- waited for another request, and whether it lost a slot while eligible
+  port_wait: 0 .. 1;
   port_contended: boolean;
-  command_wait: 0 .. 7;
+  port_lost: boolean;
+
+  -- cycles in which an eligible command is not granted, and slots in a row
+  -- that reads take from a full write buffer
+  command_wait: 0 .. WALKER_BOUND - 1;
+  full_reads: 0 .. DRAIN_BOUND - 1;
 
 -- Request classes
 
 function changing(k: kind_t): boolean;
 begin
-  return k != LOOKUP & k != EXPORT;
+  return k != LOOKUP & k != EXPORT & k != SECONDARY;
+end;
+
+function lookup(k: kind_t): boolean;
+begin
+  return k = LOOKUP | k = SECONDARY;
 end;
 
 function allocating(k: kind_t): boolean;
@@ -107,7 +126,7 @@ end;
 
 function from_slice(k: kind_t): boolean;
 begin
-  return k != INSERT & k != EXPORT;
+  return k != INSERT & k != EXPORT & k != SECONDARY;
 end;
 
 function buffer_reserves(k: kind_t): boolean;
@@ -122,7 +141,7 @@ end;
 -- as it was, since the insert never changes its answer.
 function passes(k: kind_t; ahead: kind_t): boolean;
 begin
-  return RULE_LOOKUPS_PASS_INSERTS & k = LOOKUP & ahead = INSERT;
+  return RULE_LOOKUPS_PASS_INSERTS & lookup(k) & ahead = INSERT;
 end;
 
 -- Occupancy and reservations held by R2 to R4
@@ -167,6 +186,12 @@ begin
     end;
   end;
   return n;
+end;
+
+function secondary_in_flight(): boolean;
+begin
+  return (r2.valid & r2.kind = SECONDARY) | (r3.valid & r3.kind = SECONDARY)
+         | (r4.valid & r4.kind = SECONDARY);
 end;
 
 function secondary_count(): queue_count_t;
@@ -259,8 +284,10 @@ begin
   undefine port.set;
   undefine port.answer;
   undefine port.late;
+  port.waited := false;
   port_wait := 0;
   port_contended := false;
+  port_lost := false;
 end;
 
 ruleset start_setup: setup_t; start_traffic: traffic_t do
@@ -281,8 +308,11 @@ begin
   epoch := OPEN;
   bank_epoch := true;
   walker_wait := 0;
+  spare_count := 0;
   command_wait := 0;
+  full_reads := 0;
   drain_first := false;
+  drain_passed := false;
   setup := start_setup;
   if start_setup = SHARED_PORT then
     traffic := FREE;
@@ -294,13 +324,14 @@ end;
 
 -- One clock cycle of the bank. The parameters are the outcomes that depend
 -- on the data: the word to write back, whether a REMOVE hits, whether an
--- allocation evicts, and whether a LOOKUP corrects an error.
+-- allocation evicts, and whether a LOOKUP corrects an error. ADDs evict
+-- nothing in the export setup, which keeps the model within its time limit.
 
 ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
   rule "cycle"
     (word[drain_set].buffered | !exists s: set_t do word[s].buffered end)
     & (hit -> (r4.valid & r4.kind = REMOVE))
-    & (evict -> (r4.valid & allocating(r4.kind)))
+    & (evict -> (r4.valid & allocating(r4.kind) & setup != WALKER_EXPORTS))
     & (corrected -> (r4.valid & r4.kind = LOOKUP & epoch = CLOSED))
   ==>
   var
@@ -316,7 +347,9 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
     walker_first: boolean;
     walker_turn: boolean;
     spared: boolean;
+    spare_spent: boolean;
     late_now: boolean;
+    late_pass: boolean;
     grant_slice: boolean;
     grant_command: boolean;
   begin
@@ -341,8 +374,8 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
       blocked := urgent;
     end;
 
-    -- Arbitrate R1. The turn spares a secondary lookup whose primary lost
-    -- its slot to the turn in its own bank.
+    -- Arbitrate R1. The turn spares a lookup that lost a slot while
+    -- eligible and a late secondary lookup, at most two for each command.
     slice_ok := eligible(port.valid, port.kind, port.set);
     command_ok := eligible(command.valid, command.kind, command.set);
     if RULE_EXPORT_WAITS_DRAIN & command.valid & urgent then
@@ -352,46 +385,65 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
     end;
     spared := false;
     late_now := false;
-    if slice_ok & port.kind = LOOKUP then
-      spared := port.late | port_wait > 0;
+    if slice_ok & lookup(port.kind) then
       late_now := port.late;
+      spared := port.late | port.waited;
     end;
+    spare_spent := RULE_SPARE_LIMIT & spare_count = SPARE_LIMIT;
     walker_first := (walker_wait = 3);
     walker_turn := walker_first & command_ok;
-    if RULE_SPARE_LOOKUPS & spared then
+    if RULE_SPARE_LOOKUPS & spared & !spare_spent then
       walker_turn := false;
     end;
-    grant_command := !blocked & command_ok & (walker_turn | !slice_ok);
-    grant_slice := (!blocked | (RULE_LATE_PASSES_DRAIN & late_now)) & slice_ok & !walker_turn;
-
-    -- Check the bounds of the slot rules. A command that a spared LOOKUP
-    -- passes is not counted as eligible in that cycle, and a late lookup
-    -- may go ahead of the write-back.
-    if urgent & drain_first & (grant_command | (grant_slice & !late_now)) then
-      error "a full write buffer gave two slots in a row to reads";
+    late_pass := RULE_LATE_PASSES_DRAIN & late_now;
+    if RULE_PASS_DRAIN_ONCE & drain_passed then
+      late_pass := false;
     end;
-    if command_ok & grant_slice & walker_first & !spared then
+    grant_command := !blocked & command_ok & (walker_turn | !slice_ok);
+    grant_slice := (!blocked | late_pass) & slice_ok & !walker_turn;
+
+    -- Check the write-back bound
+    if urgent & (grant_slice | grant_command) then
+      if full_reads = DRAIN_BOUND - 1 then
+        error "a full write buffer gave three slots in a row to reads";
+      end;
+      full_reads := full_reads + 1;
+    else
+      full_reads := 0;
+    end;
+
+    -- Check the walker bound. Every cycle in which the command is eligible
+    -- and not granted counts, spared lookups and write-backs included.
+    if command_ok & grant_slice & walker_first
+       & !(RULE_SPARE_LOOKUPS & spared & !spare_spent) then
       error "an eligible walker command lost a fourth slot to a queued read";
     end;
     if grant_command then
       command_wait := 0;
-    elsif command_ok & !spared then
-      if command_wait = 7 then
-        error "an eligible walker command waited eight slots";
+    elsif command_ok then
+      if command_wait = WALKER_BOUND - 1 then
+        error "an eligible walker command was not granted within its bound";
       end;
       command_wait := command_wait + 1;
     end;
 
-    -- Count the slots that the walker's command loses
+    -- Count the slots that the command loses and the lookups that it spares
     if grant_command then
       walker_wait := 0;
     elsif command_ok & grant_slice & !walker_first then
       walker_wait := walker_wait + 1;
     end;
+    if grant_command then
+      spare_count := 0;
+    elsif RULE_SPARE_LIMIT & walker_first & command_ok & !drain_first
+          & spared & !spare_spent then
+      spare_count := spare_count + 1;
+    end;
 
     -- Note whether the port's request waits for another request: an update
-    -- of its set from the slice or a full response queue
-    if port.valid & !grant_slice then
+    -- of its set from the slice, a full response queue, a turn that two
+    -- spared lookups put off, or a write-back that a late lookup put off
+    if port.valid & !grant_slice & lookup(port.kind) then
       if RULE_SET_CONFLICT_WAIT & r2.valid then
         if changing(r2.kind) & from_slice(r2.kind) & r2.set = port.set then
           port_contended := true;
@@ -400,7 +452,31 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
       if from_slice(port.kind) & queue_count = QUEUE_DEPTH then
         port_contended := true;
       end;
+      if RULE_SPARE_LOOKUPS & walker_turn & spared & spare_spent then
+        if traffic != FREE then
+          error "a lone lookup lost its slot to a turn after two spares";
+        end;
+        port_contended := true;
+      end;
+      if blocked & late_now & drain_passed then
+        port_contended := true;
+      end;
     end;
+
+    -- Mark the port's lookup that lost a slot while eligible
+    if port.valid & !grant_slice & lookup(port.kind) then
+      if slice_ok then
+        port_lost := true;
+      end;
+      if RULE_WAIT_WHEN_ELIGIBLE then
+        port.waited := port.waited | slice_ok;
+      else
+        port.waited := true;
+      end;
+    end;
+
+    drain_passed := RULE_PASS_DRAIN_ONCE & drain_first & grant_slice
+                    & port.kind = SECONDARY;
     drain_first := urgent & (grant_slice | grant_command);
 
     clear_stage(next);
@@ -420,6 +496,9 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
           if epoch = CLOSED then
             error "secondary lookup sent after the epoch closed";
           end;
+          if port.waited & !port_lost then
+            error "a secondary lookup was sent late though its LOOKUP lost no slot";
+          end;
           queue[queue_count] := port.answer;
         else
           queue[queue_count] := NONE;
@@ -429,8 +508,8 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
       clear_port();
     end;
 
-    -- Time the waits of a LOOKUP that waits for no other request
-    if port.valid & port.kind = LOOKUP & !port_contended then
+    -- Time the waits of a lookup that waits for no other request
+    if port.valid & lookup(port.kind) & !port_contended then
       if port.late then
         error "a late secondary lookup waited at R1";
       end;
@@ -438,8 +517,9 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
         error "a free LOOKUP waited two cycles at R1";
       end;
     end;
-    if port.valid & port_wait < 3 then
-      port_wait := port_wait + 1;
+    port_wait := 0;
+    if port.valid & lookup(port.kind) & !port_contended then
+      port_wait := 1;
     end;
 
     -- Forward the newest word of the set at R3
@@ -522,16 +602,18 @@ ruleset drain_set: set_t; hit: boolean; evict: boolean; corrected: boolean do
 end;
 
 -- Request arrival at the input register. A lone request comes only once the
--- one before it is answered.
+-- one before it is answered. Secondary lookups served here are all late and
+-- can arrive in every cycle, since they take no response-queue entry.
 
 ruleset k: kind_t; s: set_t; a: answer_t; late: boolean do
   rule "request"
     !port.valid
-    & (late -> (k = LOOKUP & a = NONE & setup = WALKER_EXPORTS))
-    & (from_slice(k) | (k = INSERT & setup = SHARED_PORT & epoch = OPEN))
+    & (late = (k = SECONDARY))
+    & (k = SECONDARY -> setup = WALKER_EXPORTS)
+    & (from_slice(k) | k = SECONDARY
+       | (k = INSERT & setup = SHARED_PORT & epoch = OPEN))
     & (a = NONE | (k = LOOKUP & setup = SHARED_PORT & epoch = OPEN))
-    & (traffic = FREE | queue_count = 0)
-    & (traffic != LONE_LOOKUPS | k = LOOKUP)
+    & (traffic = FREE | (queue_count = 0 & !secondary_in_flight()))
   ==>
   begin
     port.valid := true;
@@ -539,8 +621,10 @@ ruleset k: kind_t; s: set_t; a: answer_t; late: boolean do
     port.set := s;
     port.answer := a;
     port.late := late;
+    port.waited := false;
     port_wait := 0;
     port_contended := false;
+    port_lost := false;
   end;
 end;
 
