@@ -19,7 +19,8 @@ RULES_pipeline := RULE_REMOVE_RESERVES RULE_SCRUB_UNRESERVED RULE_SET_CONFLICT_W
                   RULE_READS_PASS_FULL RULE_DRAIN_FIRST \
                   RULE_SPARE_LOOKUPS RULE_LOOKUPS_PASS_INSERTS \
                   RULE_LATE_PASSES_DRAIN \
-                  RULE_EXPORT_WAITS_DRAIN
+                  RULE_EXPORT_WAITS_DRAIN \
+                  RULE_WAIT_WHEN_ELIGIBLE RULE_SPARE_LIMIT RULE_PASS_DRAIN_ONCE
 
 EXPECT_RULE_REJOIN_CONFIRM := invariant "no agent holds a line that the filter lacks" failed
 EXPECT_RULE_EARLY_EPOCH_DROP := liveness property "every request and epoch completes" violated
@@ -37,11 +38,14 @@ EXPECT_RULE_R3_FORWARDING := R3 read a stale word, so an update is lost
 EXPECT_RULE_MERGE_BY_INDEX := secondary result merged into the wrong response
 EXPECT_RULE_DRAIN_WAITS := R3 read a stale word, so an update is lost
 EXPECT_RULE_READS_PASS_FULL := a free LOOKUP waited two cycles at R1
-EXPECT_RULE_DRAIN_FIRST := a full write buffer gave two slots in a row to reads
+EXPECT_RULE_DRAIN_FIRST := a full write buffer gave three slots in a row to reads
 EXPECT_RULE_SPARE_LOOKUPS := a late secondary lookup waited at R1
 EXPECT_RULE_LOOKUPS_PASS_INSERTS := a free LOOKUP waited two cycles at R1
 EXPECT_RULE_EXPORT_WAITS_DRAIN := a free LOOKUP waited two cycles at R1
 EXPECT_RULE_LATE_PASSES_DRAIN := a late secondary lookup waited at R1
+EXPECT_RULE_WAIT_WHEN_ELIGIBLE := a secondary lookup was sent late though its LOOKUP lost no slot
+EXPECT_RULE_SPARE_LIMIT := an eligible walker command was not granted within its bound
+EXPECT_RULE_PASS_DRAIN_ONCE := a full write buffer gave three slots in a row to reads
 
 .PHONY: model model-rules model-tool
 
@@ -103,3 +107,53 @@ endef
 
 $(foreach rule,$(RULES_protocol),$(eval $(call model_rule_target,protocol,$(rule))))
 $(foreach rule,$(RULES_pipeline),$(eval $(call model_rule_target,pipeline,$(rule))))
+
+# Switch off the three rules that bound the slots that lookups take from the
+# walker, which gives the slot rules as they stood before them. The first
+# counterexample is then the late bit, so the verifier goes on past errors
+# and must also report the walker's bound.
+UNBOUNDED_pipeline := RULE_WAIT_WHEN_ELIGIBLE RULE_SPARE_LIMIT RULE_PASS_DRAIN_ONCE
+EXPECT_WALKER_BOUND := an eligible walker command was not granted within its bound
+
+.PHONY: model-rule-pipeline-unbounded
+model-rule-pipeline-unbounded: model-tool
+	@mkdir -p $(MODEL_OUT)
+	@sed $(foreach rule,$(UNBOUNDED_pipeline),-e 's/^  $(rule): true;/  $(rule): false;/') \
+	  $(MODEL_SRC)/pipeline.m > $(MODEL_OUT)/pipeline_unbounded.m
+	@echo "model: pipeline_unbounded: generating the verifier"
+	@TMPDIR=/tmp rumur --quiet --colour off --threads $(MODEL_THREADS) --pack-state off \
+	  $(RUMUR_pipeline) --max-errors 1000000000 --counterexample-trace off \
+	  --output $(MODEL_OUT)/pipeline_unbounded.c $(MODEL_OUT)/pipeline_unbounded.m
+	@echo "model: pipeline_unbounded: compiling"
+	@cc -O2 -mcx16 -o $(MODEL_OUT)/pipeline_unbounded $(MODEL_OUT)/pipeline_unbounded.c -lpthread
+	@echo "model: pipeline_unbounded: checking every state, limit $(MODEL_LIMIT) s"
+	@status=0; \
+	timeout $(MODEL_LIMIT) $(MODEL_OUT)/pipeline_unbounded > $(MODEL_OUT)/pipeline_unbounded.log 2>&1 \
+	  || status=$$?; \
+	if [ $$status -eq 124 ]; then \
+	  echo "model: pipeline_unbounded: FAIL, still running after $(MODEL_LIMIT) s"; exit 1; \
+	fi; \
+	grep -E 'states, [0-9]+ rules fired' $(MODEL_OUT)/pipeline_unbounded.log | tail -n 1 \
+	  | sed 's/^[[:space:]]*/model: pipeline_unbounded: /'; \
+	grep -vE 'states explored|error trace|^[[:space:]]*$$|[0-9]+ error' $(MODEL_OUT)/pipeline_unbounded.log \
+	  | grep -E '^[[:space:]]+[a-z]' | sort | uniq -c | grep -vE 'size of|states, ' \
+	  | sed 's/^[[:space:]]*\([0-9]*\)[[:space:]]*/model: pipeline_unbounded: \1 x /'; \
+	if ! grep -qF '$(EXPECT_WALKER_BOUND)' $(MODEL_OUT)/pipeline_unbounded.log; then \
+	  echo 'model: pipeline_unbounded: FAIL, expected: $(EXPECT_WALKER_BOUND)'; exit 1; \
+	fi; \
+	echo 'model: pipeline_unbounded: PASS, reports: $(EXPECT_WALKER_BOUND)'
+model-rules: model-rule-pipeline-unbounded
+
+# Lower the walker's bound by one slot, which the model must reach.
+WALKER_BOUND := $(shell sed -n 's/^  WALKER_BOUND: \([0-9]*\);/\1/p' $(MODEL_SRC)/pipeline.m)
+WALKER_TIGHT := $(shell expr $(WALKER_BOUND) - 1)
+
+.PHONY: model-rule-pipeline-walker-bound
+model-rule-pipeline-walker-bound: model-tool
+	@mkdir -p $(MODEL_OUT)
+	@sed 's/^  WALKER_BOUND: $(WALKER_BOUND);/  WALKER_BOUND: $(WALKER_TIGHT);/' \
+	  $(MODEL_SRC)/pipeline.m > $(MODEL_OUT)/pipeline_walker_bound.m
+	@grep -q '^  WALKER_BOUND: $(WALKER_TIGHT);' $(MODEL_OUT)/pipeline_walker_bound.m \
+	  || { echo "model: pipeline_walker_bound: FAIL, no WALKER_BOUND in pipeline.m"; exit 1; }
+	$(call model_check,$(MODEL_OUT)/pipeline_walker_bound.m,pipeline_walker_bound,pipeline,$(EXPECT_WALKER_BOUND))
+model-rules: model-rule-pipeline-walker-bound
