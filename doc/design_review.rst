@@ -414,9 +414,10 @@ as it stands.
        buffer once, and the buffer writes in the next slot, while an export
        waits for that write. A lookup is not held behind the walker's
        write to its set, the turn spares a lookup that already lost a slot
-       and a secondary lookup whose primary lost one, and such a late
-       lookup goes ahead of a write-back, so a lookup that waits for no
-       other request waits at most one cycle, and a dual lookup one cycle in
+       and a secondary lookup whose primary lost one (at most two for each
+       walker command, see case 7), and such a late lookup goes ahead of a
+       write-back, so a lookup that waits for no other request waits at most
+       one cycle, and a dual lookup one cycle in
        its two banks together (*Hornbeam-SF specification*, Bank pipeline).
      - ``make model`` (the pipeline model's check of every LOOKUP that waits
        for no other request, the write-back and the walker's share), and the
@@ -430,7 +431,7 @@ as it stands.
      - A full bank whose 2,048 lines all fall in one class modulo 3, so that
        H3 sends every line to one survivor. Each insert takes that survivor
        a set read and a word write, and it offers a victim every second
-       cycle, so the rebuild took 4,137 cycles idle (limit 2,500) and 6,187
+       cycle, so the rebuild took 4,137 cycles idle (limit 2,500) and 6,185
        with LOOKUPs at half rate (limit 4,000).
      - high
      - None yet. Meeting the limits for every bank needs a survivor that
@@ -470,3 +471,28 @@ as it stands.
        of *Hornbeam-SF interface*, Rebuild and rejoin, names, and no
        requirement is missed. The run prints them against a bound of 0 of
        its own, and ``+strict_copies`` fails on them.
+   * - 7
+     - Every bank full, bank g rebuilt, and each survivor's slice sending a
+       LOOKUP of a line of g every second cycle whenever fewer than two of
+       its requests wait. A slice request that waited for a secondary-lookup
+       credit was marked as having lost a slot, so nearly every secondary
+       lookup reached bank g late. There the walker's turn spared every late
+       lookup and let it go ahead of a full buffer's write-back without
+       bound, and the rebuild stood still while the LOOKUPs came: 32,175 to
+       32,211 cycles (limit 4,000), and still open after 30,000 cycles at
+       full rate.
+     - high
+     - A head is marked only in a cycle in which it could go and lost the
+       slot, and keeps the mark until granted. Each walker command spares at
+       most two lookups, and a late lookup goes ahead of a write-back once
+       in a row. An eligible walker command is then granted within ten
+       slots in which it is eligible, however the lookups come
+       (*Hornbeam-SF specification*, Bank pipeline).
+     - ``make model`` (``RULE_WAIT_WHEN_ELIGIBLE``, ``RULE_SPARE_LIMIT``,
+       ``RULE_PASS_DRAIN_ONCE`` and the walker's bound of ten slots), the
+       migrating part of ``+test=rebuild_loaded``, and the walker loss part
+       of ``+test=dual``
+     - both parts fail on the RTL of 9a8002f and pass on 9aa0342 (2,865 to
+       2,869 cycles at half rate, 2,862 to 2,869 at full rate). No case at
+       the ports shows the once-in-a-row rule alone, so a mutant that lets
+       every late lookup pass the write-back survives the bench.

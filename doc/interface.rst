@@ -170,7 +170,10 @@ could put off no longer. It is then answered in at most 6 cycles, or at most
 request is ahead of it at the port or in a full response queue, or is an
 ADD, OWN or REMOVE to its set on the edge before. The walker takes a cycle of
 its own once other requests have gone ahead of one of its commands three
-times while the command could go. A LOOKUP never waits behind the walker's
+times while the command could go. It gives that cycle up to at most two
+lookups that have already waited, so that LOOKUPs at any rate slow a walk
+but never stop it. A LOOKUP behind two such lookups, or behind one that
+went ahead of a pending write-back, can wait one cycle more. A LOOKUP never waits behind the walker's
 write to its set, and a dual lookup waits one such cycle in only one of its
 two banks. An ADD, OWN or REMOVE whose cycle the
 walker takes is answered one cycle later. A changing request during a walk
@@ -773,7 +776,8 @@ the slice port above, ``xb_`` the crossbar, ``ctl_`` the map and status,
      - out
      - secondary lookup from this bank: address, destination bank, the
        response-queue index and ``late`` (the request lost a slot at R1
-       here); one credit returned by the top for each lookup it takes
+       here while it could go, and not only waited for a credit, an entry or
+       its set); one credit returned by the top for each lookup it takes
    * - ``xb_sli_*``
      - in
      - secondary lookup to be served here, with its source bank, index and

@@ -159,34 +159,37 @@ slot for those cycles. The count stops at 3.
 A lookup has one cycle of its latency limit to spare during a walk, and a
 dual lookup has one for both of its banks. The turn may take the cycle of a
 slice LOOKUP or a secondary lookup, but it spares one that has already lost
-a slot at R1, and a late secondary lookup, whose primary lost a slot at R1 of
-its own bank. The requesting bank sends this as ``late`` with the secondary
-lookup. A late lookup also goes ahead of the write-back that a full buffer
-was given after a read went ahead of it, and the write-back takes the next
-slot instead. The command is not eligible in a cycle in which it spares a
-lookup. Late lookups arriving in every cycle therefore hold the walker's
-commands and a full buffer's write-back back for as long as they come. ADD, OWN and REMOVE requests always yield to the turn, since they can
-take the victim-table and write-buffer entries that a waiting insert needs,
-and ADDs that arrive just as an entry is freed would otherwise hold an
-insert back for as long as they come.
+a slot at R1 while it was eligible, and a late secondary lookup, whose
+primary lost such a slot in its own bank. The requesting bank sends this as
+``late`` with the secondary lookup. A request that waits for a credit, an
+entry or its set has lost no slot, so it is not marked. Each walker command
+spares at most two lookups, and its turn then takes the slot whatever
+arrives. A late lookup also goes ahead of the write-back that a full buffer
+was given after a read went ahead of it, once in a row, and the write-back
+takes the next slot instead. ADD, OWN and REMOVE requests always yield to
+the turn, since they can take the victim-table and write-buffer entries that
+a waiting insert needs, and ADDs that arrive just as an entry is freed would
+otherwise hold an insert back for as long as they come.
 
-Each rule has a worst case, and the pipeline model checks all three (see
+Each rule has a worst case, and the pipeline model checks them (see
 `Protocol models`_):
 
-- A full write buffer writes a word within two slots that no late
-  secondary lookup takes, however many reads arrive.
+- A full write buffer writes a word within three slots, however many reads
+  arrive: a read may go ahead of it, then one late secondary lookup.
 - An eligible walker command loses at most three slots to other reads
-  before its turn. The write-backs of a full buffer can take up to four of
-  the slots in which it is eligible, so it is granted within eight such
-  slots. The cycles in which it is not eligible, or spares a late lookup, do
-  not count.
+  before its turn, and its turn spares at most two lookups. The write-backs
+  of a full buffer can take up to four of the slots in which it is
+  eligible, so it is granted within ten such slots, whatever the lookups'
+  rate. The cycles in which it is not eligible do not count.
 - A LOOKUP or secondary lookup that waits for no other request waits at R1
   at most one cycle during a walk, also when it arrives right after another
   request was granted. That cycle is the walker's turn or a full buffer's
   write-back, never both, and a late secondary lookup waits for neither.
   Another request makes a lookup wait when it is a slice update of the
-  lookup's set one cycle ahead, or a request ahead of it in its port or in a
-  full response queue.
+  lookup's set one cycle ahead, a request ahead of it in its port or in a
+  full response queue, one of two other lookups that the same walker command
+  has already spared, or a late lookup that went ahead of a full buffer's
+  write-back in the slot before.
 
 A LOOKUP therefore meets the limit of 6 cycles during a walk, and a dual
 lookup the limit of 10 (see `Rebuild and dual lookup`_).
@@ -975,6 +978,14 @@ Without it the queue passes one BI every two cycles and a rebuild into full
 survivors takes about 3,900 cycles. In the loaded case the BI rate needed is
 0.75 a cycle, which the fabric can take.
 
+The LOOKUPs may all be of lines that the rebuild moves. Each is then a dual
+lookup, and the three survivors send bank g about 1.5 secondary lookups a
+cycle at half rate. Bank g's walker loses at most ten eligible slots for each
+command (see `Bank pipeline`_), so its exports go on at their own rate. The
+bench measured ``REBUILD_CYCLES`` of 2,865 to 2,869 for each bank under such
+LOOKUPs at half rate, and 2,862 to 2,869 at full rate (``+test=rebuild_loaded``,
+seed 1, RTL of commit 9aa0342).
+
 The estimates assume that H3 spreads the departing bank's lines about evenly
 over the three survivors, as it does for addresses that fall evenly modulo 3.
 The busiest survivor sets the rate of a walk. Each insert there takes one slot
@@ -985,7 +996,7 @@ most one insert every two cycles, and fewer when LOOKUPs take half of its
 slots. A full bank whose lines all fall in one class modulo 3 sends all 2,048
 to one survivor, and its rebuild takes at least 4,096 cycles idle. The bench
 measured 4,137 cycles idle, into empty and into
-full survivors, and 6,187 loaded (``+test=rebuild_idle`` and
+full survivors, and 6,185 loaded (``+test=rebuild_idle`` and
 ``+test=rebuild_loaded``, seed 1). The limits are met only while the
 busiest survivor receives fewer than about 1,200 of the lines idle and about
 1,000 loaded. Meeting them for every bank needs a survivor that inserts several
@@ -1153,12 +1164,19 @@ set, the rule that the turn spares a lookup that waited or is late, the rule
 that a late lookup goes ahead of a write-back, and the rule that an export
 waits for a full buffer's write-back. Without the first or last a LOOKUP
 that waits for no other request can wait two cycles, and without the second
-or third a late secondary lookup can wait one.
+or third a late secondary lookup can wait one. The rules that only a lookup
+that lost a slot while eligible is marked, that each walker command spares
+at most two lookups and that a late lookup passes a write-back once in a row
+are findings too. Without the second, late lookups in every cycle hold the
+walker back for good, and without the third they hold the write-back. The
+model holds no secondary-lookup credits, so it shows the first rule only
+through its own check of the ``late`` bit, and not the wait for a credit
+that the rule is about.
 
 Neither model holds the ECC datapath, BIST, the timing of the power
 sequencer or a fourth bank. Counterexamples of the protocol become tests in
-``tests/cases/``, and the slot rules' cases are timed by the walker's turn
-and busy survivor parts of ``+test=dual``. Their results are in the run records in
+``tests/cases/``, and the slot rules' cases are timed by the walker's turn,
+busy survivor and walker loss parts of ``+test=dual``. Their results are in the run records in
 ``runs/``.
 
 Reference model and testbench
