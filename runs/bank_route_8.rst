@@ -41,3 +41,7 @@ better than -60 ps, which it did by 3.4 ps, so detailed routing was running
 at landing. Setup at global route is 37 ps worse than on ``bank-route-7``,
 more than its ECO rounds have recovered before, so the path of record may
 need its FIFO head registered. Nothing of this run is signed off.
+
+The run's databases were lost with the machine before its detailed route
+ended, and the RTL it was built on has changed since. ``bank-route-9``
+(``runs/bank_route_9.rst``) replaces it.
