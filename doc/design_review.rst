@@ -490,9 +490,11 @@ as it stands.
        (*Hornbeam-SF specification*, Bank pipeline).
      - ``make model`` (``RULE_WAIT_WHEN_ELIGIBLE``, ``RULE_SPARE_LIMIT``,
        ``RULE_PASS_DRAIN_ONCE`` and the walker's bound of ten slots), the
-       migrating part of ``+test=rebuild_loaded``, and the walker loss part
-       of ``+test=dual``
+       migrating part of ``+test=rebuild_loaded``, the walker loss part
+       of ``+test=dual``, and ``pass_drain_once.txt``
      - both parts fail on the RTL of 9a8002f and pass on 9aa0342 (2,865 to
-       2,869 cycles at half rate, 2,862 to 2,869 at full rate). No case at
-       the ports shows the once-in-a-row rule alone, so a mutant that lets
-       every late lookup pass the write-back survives the bench.
+       2,869 cycles at half rate, 2,862 to 2,869 at full rate).
+       ``pass_drain_once.txt`` holds the latencies that the once-in-a-row
+       rule gives two late lookups in a row at a full survivor. Without the
+       rule the second is answered one cycle earlier, so the case checks
+       the rule and not a bound at the ports.
