@@ -519,3 +519,34 @@ bank 1 late, so the turn there spares them all and they go ahead of a full
 buffer's write-back. Both only make such a lookup earlier. What they delay
 is an export or a write-back at bank 1, neither of which has a limit that
 the bench times, so the mutant stands as a survivor without a test.
+
+Draws with bounded spares
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` on a clean clone of commit f96c7e6 (RTL of 9aa0342), with an
+empty ``HOME``, passed both mutant checks: bank 27 of 30 and 18 of 20 in
+control logic (1340 s), top 27 of 30 and 18 of 20 (1470 s). Its survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Level
+     - Survivors
+   * - bank
+     - 14 (``hsf_bank_fifo.sv:53``, the lookup FIFO's stored-entry match
+       held at 0), 28, 29 (``hsf_bank_slot.sv:217``, a late lookup passes
+       the write-back every time), 97 and 106; 98 set aside by rule
+   * - top
+     - 3, 11, 21, 92 and 96, as above; 29 set aside by rule
+
+The bank-1 late survivor of the draw before (top 6) is no longer drawn. A
+scratch build with ``xb_sli_late`` of bank 1 tied to 1 fails the walker
+loss part of ``+test=dual`` (bank 1 still open at its bound of 1,881
+cycles, closed at 2,107), so that mutant now has a test.
+
+Survivor 29 is the mutant that the case ``pass_drain_once.txt`` was written
+for. A scratch build of it fails the case on seeds 1 to 5 (a dual lookup
+answered in 11 cycles where the rule gives 12). The case was added after
+this CI run, so the draw's verdict on it has not been seen. Survivor 14 has
+neither a test nor a proof.
