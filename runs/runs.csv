@@ -76,4 +76,4 @@ one-class-probe-2,hsf_bank,synthesis (insert groups placed side by side; runs/pr
 bank-route-7,hsf_bank,detailed route (0 markers) on the RTL of 36343ff; first ECO round routing at landing,-28.8,,-21.3,0,0,,41251,bank_route_7.rst
 one-class-probe-3,hsf_bank,synthesis (set cache with an insert engine; runs/probes/set_cache_3.patch; limits met in the bench; -298.5 ps before wires),-298.5,-449961,,not run,not run,,49003,rebuild_one_class_3.rst
 bank-route-8,hsf_bank,global route on the RTL of ece08db; detailed route running at landing,-56.6,-1147.6,-25.7,0,not run,,,bank_route_8.rst
-bank-route-9,hsf_bank,detailed route (0 markers) on the RTL of 9aa0342; first ECO round running at landing,-20.5,,-19.6,0,0,,42752,bank_route_9.rst
+bank-route-9,hsf_bank,detailed route (0 markers) on the RTL of 9aa0342; first ECO round routing at landing,-20.5,,-19.6,0,0,,42752,bank_route_9.rst
