@@ -2,10 +2,10 @@ name,figure,value
 hsf_bank,bench_dual_lookup_latency_cycles,10
 hsf_bank,bench_lookup_latency_cycles,6
 hsf_bank,bench_lookups_per_cycle,1
-hsf_bank,bench_rebuild_idle_cycles,2233
-hsf_bank,bench_rebuild_loaded_cycles,2741
+hsf_bank,bench_rebuild_idle_cycles,4137
+hsf_bank,bench_rebuild_loaded_cycles,6185
 hsf_bank,bench_updates_per_cycle,0.5
-hsf_bank,bench_workload_peak_end_ns,8606
+hsf_bank,bench_workload_peak_end_ns,8952
 hsf_bank,bench_workload_peak_start_ns,7631
 hsf_bank,cell_area_um2,5896.28
 hsf_bank,core_area_um2,20701.3
@@ -22,10 +22,10 @@ hsf_bank,wire_length_um,367929
 hsf_top,bench_dual_lookup_latency_cycles,10
 hsf_top,bench_lookup_latency_cycles,6
 hsf_top,bench_lookups_per_cycle,1
-hsf_top,bench_rebuild_idle_cycles,2233
-hsf_top,bench_rebuild_loaded_cycles,2741
+hsf_top,bench_rebuild_idle_cycles,4137
+hsf_top,bench_rebuild_loaded_cycles,6185
 hsf_top,bench_updates_per_cycle,0.5
-hsf_top,bench_workload_peak_end_ns,8606
+hsf_top,bench_workload_peak_end_ns,8952
 hsf_top,bench_workload_peak_start_ns,7631
 hsf_top,cell_area_um2,4068.69
 hsf_top,core_area_um2,108877

@@ -22,17 +22,18 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %.0f um2 of cells, %.0f um2 in %d macros" $cell_area $macro_area [llength $macros]]
 
-# core: 478 rows, as wide as 52% utilisation needs
-# At 478 rows the strip is 151 um tall, which holds three bump rows on the 50 um pitch, and about 4.9:1.
+# core: 478 rows of 148 grains of 20 sites, 159.84 um, the outline fixed at RTL freeze for 52% of the bank's
+# synthesised area then (Hornbeam-SF specification, Bank area); the bank has grown since, and fills it more.
+# At 478 rows the strip is 151 um tall, which holds three bump rows on the 50 um pitch, and about 4.8:1.
 foreach lib [$db getLibs] {
   if {[set site [$lib findSite asap7sc7p5t]] ne "NULL"} break
 }
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set core_height [expr {478 * $row_height}]
-set utilisation 0.52
 set grain [expr {20 * $site_width}]
-set core_width [expr {ceil(($cell_area + $macro_area) / $utilisation / $core_height / $grain) * $grain}]
+set core_width [expr {148 * $grain}]
+puts [format "floorplan: %.1f%% utilised" [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 set margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
