@@ -123,7 +123,7 @@ $(eval $(call openroad_stage,$(BANK),9_report,report.tcl,$(BANK)/8_resize.odb,$(
 $(BANK)/7_place.stamp: flow/tcl/scan_stitch.tcl
 # the secondary results' boundary registers beside their pins, since the result crosses the strip unregistered
 $(BANK)/%: export HSF_REGISTERS_AT_PINS = xb_sro_*
-$(BANK)/8_resize.stamp: flow/tcl/registers_at_pins.tcl
+$(BANK)/8_resize.stamp: flow/tcl/registers_at_pins.tcl flow/tcl/clock_cells.tcl
 
 # clock tree, routing and fill, repaired at both corners with the tree's port budgets
 $(BANK)/%: export HSF_ROUTING_TOP = M6
@@ -221,6 +221,7 @@ $(eval $(call openroad_stage,$(TOP),7_place,place.tcl,$(TOP)/6_pdn.odb))
 $(eval $(call openroad_stage,$(TOP),8_resize,resize.tcl,$(TOP)/7_place.odb))
 $(eval $(call openroad_stage,$(TOP),9_report,report.tcl,$(TOP)/8_resize.odb,$(TOP)/reports/placed.rpt))
 $(TOP)/7_place.stamp: flow/tcl/scan_stitch.tcl
+$(TOP)/8_resize.stamp: flow/tcl/clock_cells.tcl
 
 # clock tree, routing and fill, with each bank's view at the corner that the session loads
 $(TOP)/%: export HSF_ROUTING_TOP = M7

@@ -22,10 +22,14 @@ estimate_parasitics -placement
 
 # Keep the clock multiplexers and gates as they are, since setup repair cloned the core clock's multiplexer for the
 # outer banks' clock gates (top-route-6), which left the banks and the top's registers only the clock root in common.
-hold_clock_cells 1
+# The gates are held at their outputs alone while the repairer works, as after the tree.
+source flow/tcl/clock_cells.tcl
+hold_clock_cells_at_outputs 1
 
 # Repair setup once at placement, with SLVT free, and legalise again.
 repair_timing -setup -setup_margin 0 -skip_pin_swap
+hold_clock_cells_at_outputs 0
+hold_clock_cells 1
 detailed_placement
 check_placement
 
