@@ -135,6 +135,7 @@ $(foreach stage,$(filter-out 10_cts,$(BANK_LATE)),$(eval $(BANK)/$(stage).stamp 
 $(eval $(call openroad_stage,$(BANK),10_cts,cts.tcl,$(BANK)/8_resize.odb))
 $(eval $(call openroad_stage,$(BANK),11_grt,global_route.tcl,$(BANK)/10_cts.odb))
 $(BANK)/10_cts.stamp $(BANK)/11_grt.stamp: flow/tcl/clock_cells.tcl
+$(BANK)/10_cts.stamp: flow/tcl/clock_skew.tcl
 $(BANK)/11_grt.stamp $(BANK)/11_grt.odb: private export HSF_UPPER_ADJUSTMENT = M5 0.1 M6 0.0
 $(eval $(call openroad_stage,$(BANK),12_route,detail_route.tcl,$(BANK)/11_grt.odb))
 $(eval $(call openroad_stage,$(BANK),12_extract,extract.tcl,$(BANK)/12_route.odb,$(BANK)/12_route.spef))

@@ -175,7 +175,7 @@ proc delay_chain_length {clock_pin} {
 
 # Clock any register that misses setup a little later where the hold slack at its input and the setup slack at its
 # output leave room, port registers too as long as their clock stays inside sign-off's port skew bound (bound_ps)
-# at each corner that the session loads, less 5 ps. A chain buffer takes about 25 ps at SS and 18 ps at FF. A
+# at each corner that the session loads, less 10 ps. A chain buffer takes about 25 ps at SS and 18 ps at FF. A
 # register gets the buffers that bring it to 10 ps of slack, or as many as fit, and its output keeps 15 ps.
 proc delay_setup_registers {prefix bound_ps} {
   set step_ps 25.0
@@ -218,7 +218,7 @@ proc delay_setup_registers {prefix bound_ps} {
         if {$count * $step > [dict get $hold $corner] - 5.0} {
           set fits 0
         }
-        if {[dict exists $ports $name] && abs(($arrival - [dict get $means $corner]) * 1e12 + $count * $step) > $bound_ps - 5.0} {
+        if {[dict exists $ports $name] && abs(($arrival - [dict get $means $corner]) * 1e12 + $count * $step) > $bound_ps - 10.0} {
           set fits 0
         }
       }
@@ -286,4 +286,90 @@ proc shorten_register_chain {} {
   }
   puts "skew: [$root getName] now RVT and behind $keep RVT delay buffers, was $count"
   return [$feed getName]
+}
+
+# Give the leaf buffers of late port registers a driver of their own, half way from their parent buffer to them.
+# Sign-off holds every port register within bound_ps of the mean clock arrival of all registers. The ports lie at the
+# edges, and the leaf buffers there, moved to their registers' middle after the tree, hang on parents up to 80 um away,
+# so that whole branches of a bank's register tree came 35 to 46 ps after the mean at SS before the route. Where a
+# port register's clock comes more than bound_ps - margin_ps after the mean at any corner that the session loads, its
+# leaf buffer moves to a copy of its parent, fed from the parent's input, at the midpoint between the parent and the
+# middle of the late leaves that it takes. Return the clock nets that need routing again.
+proc split_late_branches {bound_ps margin_ps prefix} {
+  # Find the port registers first, since their case analysis leaves the timing to update.
+  set ports [port_registers]
+  lassign [::clock_arrival::measure clk] clock_name arrivals means
+  set limit [expr {$bound_ps - $margin_ps}]
+  set block [ord::get_db_block]
+  set leaves {}
+  dict for {pin corners} $arrivals {
+    if {![dict exists $ports [get_full_name [$pin instance]]]} continue
+    set late 0
+    dict for {corner arrival} $corners {
+      if {($arrival - [dict get $means $corner]) * 1e12 > $limit} {
+        set late 1
+      }
+    }
+    if {!$late} continue
+    foreach other [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]} {
+        dict set leaves [[$other getInst] getName] [$other getInst]
+      }
+    }
+  }
+  # Group the late leaves by parent. A parent all of whose loads are late is itself a late leaf one level up, up to
+  # three levels, since a copy of it would take all its loads.
+  set by_parent {}
+  for {set level 0} {$level < 3 && [dict size $leaves]} {incr level} {
+    set groups {}
+    dict for {name leaf} $leaves {
+      foreach other [[[$leaf findITerm A] getNet] getITerms] {
+        if {[$other isOutputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]} {
+          dict lappend groups [[$other getInst] getName] $leaf
+        }
+      }
+    }
+    set leaves {}
+    dict for {parent_name moved} $groups {
+      set parent [$block findInst $parent_name]
+      if {[llength $moved] >= [llength [[[$parent findITerm Y] getNet] getITerms]] - 1} {
+        dict set leaves $parent_name $parent
+      } else {
+        dict set by_parent $parent_name $moved
+      }
+    }
+  }
+  set nets {}
+  set count 0
+  dict for {parent_name moved} $by_parent {
+    set parent [$block findInst $parent_name]
+    set input [[$parent findITerm A] getNet]
+    set output [[$parent findITerm Y] getNet]
+    set copy [odb::dbInst_create $block [$parent getMaster] ${prefix}_$count]
+    set copy_net [odb::dbNet_create $block ${prefix}_net_$count]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    set xs {}
+    set ys {}
+    foreach leaf $moved {
+      lassign [$leaf getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $copy_net
+    }
+    lassign [$parent getLocation] parent_x parent_y
+    set middle_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set middle_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    $copy setLocation [expr {($parent_x + $middle_x) / 2}] [expr {($parent_y + $middle_y) / 2}]
+    $copy setPlacementStatus PLACED
+    dict set nets [$input getName] 1
+    dict set nets [$output getName] 1
+    dict set nets [$copy_net getName] 1
+    puts "skew: [llength $moved] late leaves of $parent_name moved to [$copy getName]"
+    incr count
+  }
+  puts "skew: $count branches split"
+  return [dict keys $nets]
 }

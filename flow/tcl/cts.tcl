@@ -169,6 +169,15 @@ repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
 hold_clock_cells_at_outputs 0
 hold_clock_cells 1
 detailed_placement
+
+# Split the branches that reach a bank's port registers late, once the repair has sized the registers, with 15 ps to
+# spare for the routed wires.
+if {![info exists ::env(HSF_CLOCK_BALANCE)]} {
+  source flow/tcl/clock_skew.tcl
+  split_late_branches [expr {0.05 * [get_property [get_clocks clk] period]}] 15.0 clkbuf_split
+  detailed_placement
+  estimate_parasitics -placement
+}
 check_placement
 
 # Join new cells to the supplies.

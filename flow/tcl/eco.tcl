@@ -99,6 +99,9 @@ if {$round >= 2} {
   lassign [delay_setup_registers clock_skew_${stage}_setup $bound_ps] delayed chains skipped
   puts "eco: $delayed registers that miss setup clocked later on $chains chains, $skipped left for want of room"
 }
+# In every round, at either level, split the branches that reach port registers less than 10 ps inside sign-off's
+# port skew bound on its late side.
+set split_nets [split_late_branches [expr {0.05 * [get_property [get_clocks clk] period]}] 10.0 clkbuf_split_${stage}]
 
 # Repair slew, setup and hold on the extracted wires, and legalise the new cells. Hold keeps a 5 ps margin for the
 # top's flat timing, half the global route's, since these wires are final.
@@ -177,7 +180,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $neighbours nets on cells beside a changed one"
-foreach name [concat $skew_nets $chain_nets $thin_nets] {
+foreach name [concat $skew_nets $chain_nets $thin_nets $split_nets] {
   dict set touched $name [$block findNet $name]
 }
 
