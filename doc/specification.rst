@@ -802,6 +802,11 @@ the height). The figures are those of the bank's floorplan on
    * - Bank die, with 1.08 um round the core
      - 162.00 x 131.22 um, 21,258 um\ :sup:`2` (limit 21,600)
 
+The core keeps this size as the RTL changes. On the RTL of commit 9aa0342
+the synthesised cells, counted at their scan twins' size, and the macros
+fill 54.4% of it (5,600 and 5,618 um\ :sup:`2`, the floorplan of
+``bank-signoff-10``).
+
 The 84 um macros stand upright on the south edge, with about 45 um of rows
 above them for the control logic under the slice pins, and the control
 region beside them is 56.24 um wide. Each change of two ways adds or

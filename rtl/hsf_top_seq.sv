@@ -127,8 +127,15 @@ module hsf_top_seq (
           powering_next = 1'b0;
         end
       end
+      // An encoding outside the handshake's states goes back to the handshake as a core reset would, from the
+      // registered request and acknowledge, so that no path runs from the pwr_ack port to the next state.
       default: begin
-        state_next = state_after_reset;
+        case ({pwr_req, ack_q})
+          2'b00: state_next = S_PRESET;
+          2'b10: state_next = S_OFF_REQ;
+          2'b01: state_next = S_ON_REQ;
+          default: state_next = S_OFF;
+        endcase
       end
     endcase
   end
