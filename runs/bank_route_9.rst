@@ -46,6 +46,7 @@ The first ECO round resized 278 cells and left setup at -10.1 ps
 (``xb_sro_tag[3]``, 38 endpoints). Its hold repair added 26 buffers and
 left -13.5 ps at the input register ``command_in_state[1]``. Its detailed
 route was at 80% of its first pass with 1,302 violations when this record
-was written. Its route, the later rounds, the GDS, the
+was written. Its build folder was lost before the round finished, and the run went no
+further; ``bank-route-10`` follows on the fixed core. Its route, the later rounds, the GDS, the
 views and sign-off have not run, and the top has not been laid out on this
 RTL. Nothing of this run is signed off.

@@ -1,0 +1,92 @@
+Bank on the fixed core (bank-route-10)
+======================================
+
+The bank flow ran from an empty build folder at 8 threads on the bank RTL of
+commit 9aa0342 (unchanged through 11b0007), with the bank's core fixed at the
+outline of RTL freeze, its M5 straps every 2.7 um, the placement stage's
+clock gates held at their outputs alone, and the late branches of its clock
+tree split. It was made to answer the sign-off of 41f0848, where the bank
+missed its die area (22,250 against 21,600 um\ :sup:`2`), the static drop
+(0.74% on ``VDD`` and 0.78% on ``VSS`` at a clock buffer beside macro 3,
+against 0.6%), the port skew (16 of 540 port registers over 44.4 ps, to
+52.4 ps at ``u_rspq.rsp_state[0]``), hold in the shift mode (-17.7 ps from
+``xb_sri_state[0]`` into that register), and setup at an output
+(``xb_sro_presence[5]``, -12.6 ps) and an input (``bist_read``, -3.0 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Stage
+     - This run
+   * - synthesis
+     - 35,545 cells, 10,627 um\ :sup:`2`
+   * - floorplan
+     - core 159.84 x 129.06 um, die 162.00 x 131.22 um
+       (21,258 um\ :sup:`2`); 5,600 um\ :sup:`2` of cells counted at their
+       scan twins' size and 5,618 um\ :sup:`2` of macros fill 54.4%
+   * - grid
+     - M5 pairs every 2.7 um; pdngen places no M4 to M5 via where a strap
+       crosses a macro's edge (436 PDN-0110 warnings, 109 at each of four
+       edges); every shape of ``VDD`` and ``VSS`` connected
+   * - placement and repair
+     - first try stopped on ODB-0370 (attempt to disconnect ``SE`` of the
+       dont_touch gate ``u_victims.g_entry[25].u_gate.u_icg``) while the
+       repairer buffered the scan-enable tree; with the gates held at their
+       outputs alone, setup -0.6 ps at ``xb_sro_valid[2]``
+   * - clock tree, before the split
+     - setup 0.0 ps, hold -108.0 ps after the stage's repair
+   * - clock tree
+     - one branch split (6 leaves of ``clkbuf_3_5_0_clk_regs``); setup
+       -7.3 ps (TNS -173.0 ps), hold -108.0 ps
+   * - global route
+     - setup -16.0 ps (TNS -223.0 ps), hold -18.2 ps after 3,218 hold
+       buffers, 0 overflow, 42,424 cells
+   * - detailed route
+     - 19,764, 4,587, 3,806, 255, 130, 80, 24, 23 and 23 violations after
+       the first nine passes, 2 after the tenth (a stubborn-tiles pass of
+       36 min) and the eleventh; running at 2 h 50 min when this record was
+       written
+
+Port registers' clock
+---------------------
+
+In OpenROAD on the clock tree stage's database, with the constraints' SDC
+and the platform's clock wire figures (not the stage's M5 figure), SS and FF
+loaded, the 540 port registers' clocks lay from 18.0 ps before to 44.2 ps
+after the mean arrival of all registers before the split. All those over
+30 ps hang on the register tree's leaves at the east edge, where the ports
+are, in whole branches: the tree's level-3 buffers ``clkbuf_3_5_0`` and
+``clkbuf_3_7_0`` drive 17 and 21 leaves up to about 80 um away, since the
+stage moves each leaf buffer to the middle of its registers. In the same
+session:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Change to the tree
+     - Port registers' clock against the mean
+   * - none
+     - -18.0 to +44.2 ps
+   * - the late leaves' buffers BUFx8 to BUFx12
+     - -18.3 to +48.9 ps
+   * - their parents BUFx12 to BUFx16f
+     - -17.6 to +37.4 ps
+   * - the late leaves moved to a copy of their parent half way to them
+     - -17.2 to +34.1 ps, setup and hold unchanged
+   * - the register tree's delay chain shortened, buffer by buffer (in the
+       stage's own session, before its repair)
+     - from -33.4 to +31.8 ps, the spread widened to -88.1 to +72.3 ps
+       after six buffers
+   * - the earliest gated trees delayed to the register tree's median
+     - -18.0 to +26.9 ps, but setup TNS from -1.6 to -16.5 ns
+
+The flow takes the copy (``split_late_branches``), after the tree's repair
+with 15 ps to spare and in each routed ECO round with 10 ps. The stage's
+own measure, on its M5 clock wires, found only the 6 leaves above over its
+29.4 ps mark; on the stage's database, measured as above, the register
+tree's port registers lie 0.8 ps before to 39.9 ps after the mean at SS.
+
+Nothing of this run is signed off. Its ECO rounds, fill, GDS, views and
+sign-off had not run when this record was written.
