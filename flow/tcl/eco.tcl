@@ -102,6 +102,8 @@ if {$round >= 2} {
 # In every round, at either level, split the branches that reach port registers less than 10 ps inside sign-off's
 # port skew bound on its late side.
 set split_nets [split_late_branches [expr {0.05 * [get_property [get_clocks clk] period]}] 10.0 clkbuf_split_${stage}]
+# and clock the port registers that come out less than 10 ps inside the bound on its early side later.
+delay_early_port_registers [expr {0.05 * [get_property [get_clocks clk] period]}] 10.0 clock_skew_${stage}_early
 
 # Repair slew, setup and hold on the extracted wires, and legalise the new cells. Hold keeps a 5 ps margin for the
 # top's flat timing, half the global route's, since these wires are final.
