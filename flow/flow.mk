@@ -164,6 +164,7 @@ $(eval $(call openroad_retry_stage,$(BANK),13_eco4,eco_fix.tcl,$(BANK)/13_eco3.o
 $(BANK)/13_eco4.stamp: $(BANK)/13_eco3.spef
 $(BANK)/13_eco4.stamp $(BANK)/13_eco4.odb: private export HSF_SPEF = $(BANK)/13_eco3.spef
 $(eval $(call fix_round,$(BANK),13_eco4,4))
+$(foreach stage,13_eco 13_eco2 13_eco3 13_eco4,$(eval $(BANK)/$(stage).stamp: flow/tcl/clock_early.tcl))
 $(eval $(call openroad_stage,$(BANK),14_fill,fill.tcl,$(BANK)/13_eco4.odb))
 $(foreach corner,SS FF,$(eval $(call openroad_stage,$(BANK),route_report_$(corner),report.tcl,$(BANK)/14_fill.odb,$(BANK)/reports/routed_$(corner).rpt)))
 $(foreach corner,SS FF,$(eval $(BANK)/route_report_$(corner).stamp $(BANK)/reports/routed_$(corner).rpt: private export HSF_CORNER = $(corner)))
@@ -312,6 +313,7 @@ $(eval $(call openroad_retry_stage,$(TOP),13_eco7,eco_fix.tcl,$(TOP)/13_eco6.odb
 $(TOP)/13_eco7.stamp: $(TOP)/13_eco6.spef $(BANK_VIEWS)/hsf_bank_TT.lib
 $(TOP)/13_eco7.stamp $(TOP)/13_eco7.odb: private export HSF_SPEF = $(TOP)/13_eco6.spef
 $(eval $(call fix_round,$(TOP),13_eco7,7))
+$(foreach stage,13_eco 13_eco2 13_eco3 13_eco4 13_eco5 13_eco6 13_eco7,$(eval $(TOP)/$(stage).stamp: flow/tcl/clock_early.tcl))
 $(eval $(call openroad_stage,$(TOP),14_fill,fill.tcl,$(TOP)/13_eco7.odb))
 $(foreach corner,SS FF,$(eval $(call openroad_stage,$(TOP),route_report_$(corner),report.tcl,$(TOP)/14_fill.odb,$(TOP)/reports/routed_$(corner).rpt)))
 $(foreach corner,SS FF,$(eval $(TOP)/route_report_$(corner).stamp $(TOP)/reports/routed_$(corner).rpt: private export HSF_CORNER = $(corner)))

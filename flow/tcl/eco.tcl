@@ -21,6 +21,7 @@ foreach corner $corners {
 # Shorten the register tree's delay chain first where the level asks for it, so that the port budgets take their
 # reference register from the new tree, as sign-off will.
 source flow/tcl/clock_skew.tcl
+source flow/tcl/clock_early.tcl
 set chain_nets {}
 if {$round == 2 && [info exists ::env(HSF_SHORTEN_CHAIN)]} {
   lappend chain_nets [shorten_register_chain]
