@@ -45,8 +45,12 @@ against 0.6%), the port skew (16 of 540 port registers over 44.4 ps, to
    * - detailed route
      - 19,764, 4,587, 3,806, 255, 130, 80, 24, 23 and 23 violations after
        the first nine passes, 2 after the tenth (a stubborn-tiles pass of
-       36 min) and the eleventh; running at 2 h 50 min when this record was
-       written
+       36 min) and the eleventh, 0 markers and 0 antenna violations after
+       2 h 53 min; the passes from the seventh on ran on one thread for
+       about 15 min each, but for the stubborn-tiles passes
+   * - first ECO round, on the route's extraction
+     - setup -33.1 ps, hold -22.1 ps before its repairs; no branch over
+       the 34.4 ps mark
 
 Port registers' clock
 ---------------------
@@ -88,5 +92,14 @@ own measure, on its M5 clock wires, found only the 6 leaves above over its
 29.4 ps mark; on the stage's database, measured as above, the register
 tree's port registers lie 0.8 ps before to 39.9 ps after the mean at SS.
 
+On the routed database with its extraction, measured as above, the port
+registers lie from 40.8 ps before the mean (``u_read.r3_request[31]``,
+alone on a branch of the read stage's gated tree) to 30.3 ps after it
+(``u_rspq.rsp_error``) at SS, and the output registers of the secondary
+result, on their own gate, 23.3 to 23.7 ps after it. The ECO rounds now also
+clock such early port registers later (``delay_early_port_registers``): in
+the same session one BUFx4 ahead of ``u_read.r3_request[31]`` gave -16.7 to
++30.3 ps. The first ECO round was started again with it.
+
 Nothing of this run is signed off. Its ECO rounds, fill, GDS, views and
-sign-off had not run when this record was written.
+sign-off had not finished when this record was written.

@@ -77,5 +77,5 @@ bank-route-7,hsf_bank,detailed route (0 markers) on the RTL of 36343ff; first EC
 one-class-probe-3,hsf_bank,synthesis (set cache with an insert engine; runs/probes/set_cache_3.patch; limits met in the bench; -298.5 ps before wires),-298.5,-449961,,not run,not run,,49003,rebuild_one_class_3.rst
 bank-route-8,hsf_bank,global route on the RTL of ece08db; detailed route running at landing,-56.6,-1147.6,-25.7,0,not run,,,bank_route_8.rst
 bank-route-9,hsf_bank,detailed route (0 markers) on the RTL of 9aa0342; first ECO round not finished (its build was lost),-20.5,,-19.6,0,0,,42752,bank_route_9.rst
-bank-route-10,hsf_bank,detailed route on the fixed core (2 violations after 11 passes; running at landing); figures of its global route,-16.0,-223.0,-18.2,0,not run,,42424,bank_route_10.rst
+bank-route-10,hsf_bank,detailed route on the fixed core (0 markers; first ECO round running at landing); figures on the route's extraction,-33.1,,-22.1,0,0,,42424,bank_route_10.rst
 top-outline-3,hsf_top,global route (probe; bank views after the bank's tree; top RTL of 41f0848),-20.4,-350.5,-27.6,0,not run,,32696,top_outline_3.rst
