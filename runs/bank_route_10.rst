@@ -50,7 +50,11 @@ against 0.6%), the port skew (16 of 540 port registers over 44.4 ps, to
        about 15 min each, but for the stubborn-tiles passes
    * - first ECO round, on the route's extraction
      - setup -33.1 ps, hold -22.1 ps before its repairs; no branch over
-       the 34.4 ps mark
+       the 34.4 ps mark, one early port register delayed; after its
+       repairs setup -18.1 ps at the output ``xb_sro_presence[3]`` (21
+       endpoints) and hold -11.2 ps at ``lookup_in_addr[19]`` after 114 hold
+       buffers; its route of 1,218 nets at 4,154 violations after its first
+       pass when this record was written
 
 Port registers' clock
 ---------------------
@@ -100,6 +104,12 @@ result, on their own gate, 23.3 to 23.7 ps after it. The ECO rounds now also
 clock such early port registers later (``delay_early_port_registers``): in
 the same session one BUFx4 ahead of ``u_read.r3_request[31]`` gave -16.7 to
 +30.3 ps. The first ECO round was started again with it.
+
+The secondary result's outputs are the setup misses that the first round's
+sizing leaves, as on 41f0848 (-12.6 ps at ``xb_sro_presence[5]``): their
+registers stand beside the pins on a gate of their own whose clock comes
+23.5 ps after the mean, and the output budget counts from the mean. Nothing
+in the flow yet clocks such output registers earlier.
 
 Nothing of this run is signed off. Its ECO rounds, fill, GDS, views and
 sign-off had not finished when this record was written.
