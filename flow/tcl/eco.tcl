@@ -100,6 +100,9 @@ if {$round >= 2} {
   lassign [delay_setup_registers clock_skew_${stage}_setup $bound_ps] delayed chains skipped
   puts "eco: $delayed registers that miss setup clocked later on $chains chains, $skipped left for want of room"
 }
+# In every round, at either level, clock the gates of registers whose outputs come within 10 ps of missing setup at
+# a port one tree buffer earlier, where the port skew bound, less 10 ps, and the slacks around them allow.
+set pull_nets [pull_output_gates [expr {0.05 * [get_property [get_clocks clk] period]}] 10.0]
 # In every round, at either level, split the branches that reach port registers less than 10 ps inside sign-off's
 # port skew bound on its late side.
 set split_nets [split_late_branches [expr {0.05 * [get_property [get_clocks clk] period]}] 10.0 clkbuf_split_${stage}]
@@ -183,7 +186,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $neighbours nets on cells beside a changed one"
-foreach name [concat $skew_nets $chain_nets $thin_nets $split_nets] {
+foreach name [concat $skew_nets $chain_nets $thin_nets $pull_nets $split_nets] {
   dict set touched $name [$block findNet $name]
 }
 
