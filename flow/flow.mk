@@ -165,6 +165,9 @@ $(BANK)/13_eco4.stamp: $(BANK)/13_eco3.spef
 $(BANK)/13_eco4.stamp $(BANK)/13_eco4.odb: private export HSF_SPEF = $(BANK)/13_eco3.spef
 $(eval $(call fix_round,$(BANK),13_eco4,4))
 $(foreach stage,13_eco 13_eco2 13_eco3 13_eco4,$(eval $(BANK)/$(stage).stamp: flow/tcl/clock_early.tcl))
+# The repair rounds time the result inputs' hold from the clock's mean, as sign-off's shift mode does.
+$(foreach stage,13_eco 13_eco2 13_eco3 13_eco4,$(eval $(BANK)/$(stage).stamp $(BANK)/$(stage).odb: private export HSF_SDC = flow/sdc/hsf_bank.sdc flow/sdc/hsf_bank_flow.sdc flow/sdc/hsf_bank_scan.sdc))
+$(foreach stage,13_eco 13_eco2 13_eco3 13_eco4,$(eval $(BANK)/$(stage).stamp: flow/sdc/hsf_bank_flow.sdc))
 $(eval $(call openroad_stage,$(BANK),14_fill,fill.tcl,$(BANK)/13_eco4.odb))
 $(foreach corner,SS FF,$(eval $(call openroad_stage,$(BANK),route_report_$(corner),report.tcl,$(BANK)/14_fill.odb,$(BANK)/reports/routed_$(corner).rpt)))
 $(foreach corner,SS FF,$(eval $(BANK)/route_report_$(corner).stamp $(BANK)/reports/routed_$(corner).rpt: private export HSF_CORNER = $(corner)))
