@@ -129,7 +129,7 @@ $(BANK)/8_resize.stamp: flow/tcl/registers_at_pins.tcl flow/tcl/clock_cells.tcl
 $(BANK)/%: export HSF_ROUTING_TOP = M6
 $(BANK)/%: export HSF_HOLD_MARGIN = 10
 $(BANK)/%: export HSF_LAYER_ADJUSTMENT = 0.25
-BANK_LATE := 10_cts 11_grt 12_route 12_extract 13_eco 13_extract 13_eco2 13_extract2 13_eco3 13_extract3 13_eco4 14_fill
+BANK_LATE := 10_cts 11_grt 12_route 12_extract 13_eco 13_extract 13_eco2 13_extract2 13_eco4 14_fill
 $(foreach stage,$(BANK_LATE),$(eval $(BANK)/$(stage).stamp $(BANK)/$(stage).odb: private export HSF_CORNERS = SS FF))
 $(foreach stage,$(filter-out 10_cts,$(BANK_LATE)),$(eval $(BANK)/$(stage).stamp $(BANK)/$(stage).odb: private export HSF_CLOCKS_BUILT = 1))
 $(eval $(call openroad_stage,$(BANK),10_cts,cts.tcl,$(BANK)/8_resize.odb))
@@ -149,25 +149,14 @@ $(BANK)/13_eco2.stamp: $(BANK)/13_eco.spef
 $(foreach stage,13_eco 13_eco2,$(eval $(BANK)/$(stage).stamp: flow/tcl/clock_skew.tcl))
 $(BANK)/13_eco2.stamp $(BANK)/13_eco2.odb: private export HSF_SPEF = $(BANK)/13_eco.spef
 $(BANK)/13_eco2.stamp $(BANK)/13_eco2.odb: private export HSF_ECO_ROUND = 2
-$(BANK)/13_eco2.stamp $(BANK)/13_eco2.odb: private export HSF_SHORTEN_CHAIN = 1
-# a third round, with the hold buffers on paths that miss setup thinned as in the top
-$(eval $(call openroad_stage,$(BANK),13_extract2,extract.tcl,$(BANK)/13_eco2.odb,$(BANK)/13_eco2.spef))
-$(eval $(call openroad_retry_stage,$(BANK),13_eco3,eco.tcl,$(BANK)/13_eco2.odb))
-$(BANK)/13_eco3.stamp: $(BANK)/13_eco2.spef flow/tcl/clock_skew.tcl flow/tcl/hold_thin.tcl
-$(BANK)/13_eco3.stamp $(BANK)/13_eco3.odb: private export HSF_SPEF = $(BANK)/13_eco2.spef
-$(BANK)/13_eco3.stamp $(BANK)/13_eco3.odb: private export HSF_ECO_ROUND = 3
-$(BANK)/13_eco3.stamp $(BANK)/13_eco3.odb: private export HSF_THIN_HOLD = 1
 # A last round of fixes at the endpoints that the repairer leaves, timed at all three corners, since the repairer's
 # rounds load two and the typical corner's hold at the inputs was within 1 ps on the bank of bank-eco-7.
-$(eval $(call openroad_stage,$(BANK),13_extract3,extract.tcl,$(BANK)/13_eco3.odb,$(BANK)/13_eco3.spef))
-$(eval $(call openroad_retry_stage,$(BANK),13_eco4,eco_fix.tcl,$(BANK)/13_eco3.odb))
-$(BANK)/13_eco4.stamp: $(BANK)/13_eco3.spef
-$(BANK)/13_eco4.stamp $(BANK)/13_eco4.odb: private export HSF_SPEF = $(BANK)/13_eco3.spef
+$(eval $(call openroad_stage,$(BANK),13_extract2,extract.tcl,$(BANK)/13_eco2.odb,$(BANK)/13_eco2.spef))
+$(eval $(call openroad_retry_stage,$(BANK),13_eco4,eco_fix.tcl,$(BANK)/13_eco2.odb))
+$(BANK)/13_eco4.stamp: $(BANK)/13_eco2.spef
+$(BANK)/13_eco4.stamp $(BANK)/13_eco4.odb: private export HSF_SPEF = $(BANK)/13_eco2.spef
 $(eval $(call fix_round,$(BANK),13_eco4,4))
-$(foreach stage,13_eco 13_eco2 13_eco3 13_eco4,$(eval $(BANK)/$(stage).stamp: flow/tcl/clock_early.tcl))
-# The repair rounds time the result inputs' hold from the clock's mean, as sign-off's shift mode does.
-$(foreach stage,13_eco 13_eco2 13_eco3 13_eco4,$(eval $(BANK)/$(stage).stamp $(BANK)/$(stage).odb: private export HSF_SDC = flow/sdc/hsf_bank.sdc flow/sdc/hsf_bank_flow.sdc flow/sdc/hsf_bank_scan.sdc))
-$(foreach stage,13_eco 13_eco2 13_eco3 13_eco4,$(eval $(BANK)/$(stage).stamp: flow/sdc/hsf_bank_flow.sdc))
+$(foreach stage,13_eco 13_eco2 13_eco4,$(eval $(BANK)/$(stage).stamp: flow/tcl/clock_early.tcl))
 $(eval $(call openroad_stage,$(BANK),14_fill,fill.tcl,$(BANK)/13_eco4.odb))
 $(foreach corner,SS FF,$(eval $(call openroad_stage,$(BANK),route_report_$(corner),report.tcl,$(BANK)/14_fill.odb,$(BANK)/reports/routed_$(corner).rpt)))
 $(foreach corner,SS FF,$(eval $(BANK)/route_report_$(corner).stamp $(BANK)/reports/routed_$(corner).rpt: private export HSF_CORNER = $(corner)))
