@@ -105,11 +105,56 @@ clock such early port registers later (``delay_early_port_registers``): in
 the same session one BUFx4 ahead of ``u_read.r3_request[31]`` gave -16.7 to
 +30.3 ps. The first ECO round was started again with it.
 
-The secondary result's outputs are the setup misses that the first round's
-sizing leaves, as on 41f0848 (-12.6 ps at ``xb_sro_presence[5]``): their
-registers stand beside the pins on a gate of their own whose clock comes
-23.5 ps after the mean, and the output budget counts from the mean. Nothing
-in the flow yet clocks such output registers earlier.
+The secondary result's outputs were the setup misses that the first
+round's sizing left (-18.1 ps at ``xb_sro_presence[3]``), as on 41f0848
+(-12.6 ps at ``xb_sro_presence[5]``): their registers stand beside the pins
+on a gate of their own, ``u_update.u_sro_gate``, whose clock came through a
+delay buffer of the tree (``delaybuf_10_clk``, 36.3 ps at SS), and the
+output budget counts from the mean.
 
-Nothing of this run is signed off. Its ECO rounds, fill, GDS, views and
-sign-off had not finished when this record was written.
+ECO rounds
+----------
+
+Each ECO round now hangs such a gate on the net ahead of the buffer that
+drives its clock (``pull_output_gates``). In OpenROAD on the routed
+database with its extraction (SS and FF loaded), this moved the sro gate
+36.3 ps earlier: ``xb_sro_presence[7]`` went from -9.5 to +30.7 ps,
+``xb_sro_tag[3]`` from -11.5 to +28.7 ps, every sro output kept 21 ps or
+more of hold, and the worst setup and hold elsewhere stayed as they were.
+A first form of the check, which counted every hold path from the
+registers' outputs (12 to 34 ps of hold), refused it; the check now leaves
+out paths that end on a register under the same gate, which moves with
+them, and paths into inputs with 50 ps of setup, where the round's hold
+repair has room.
+
+In that first round the worst setup after the repairs was -4.0 ps
+(``xb_exp_addr[28]``, 7 endpoints) and the worst hold -11.2 ps
+(``lookup_in_addr[19]``), on the extraction plus the flow's estimate of the
+new wires.
+
+Sign-off's shift mode gives the secondary result inputs (``xb_sri_*``)
+their earliest arrival at the clock's mean, where the functional mode
+allows 30 ps. On the routed database's extraction, timed with that earliest
+arrival, 93 of them missed hold, to -15.4 ps at FF (-14.0 ps in the shift
+mode's own constraints). A form of the first round that repaired hold
+against it (a flow-only SDC with the result inputs' earliest arrival at 0)
+added 366 hold buffers. On that round's own extraction the result inputs
+into ``u_rspq`` missed setup by up to 72.3 ps, and the sro outputs, beside
+the same edge, lost about 80 ps to detoured wires (``xb_sro_presence[12]``:
+its register's QN now drove 11.5 fF, in 120 ps; -36.5 ps). The flow-only
+SDC was dropped, and the first round run again without it; the result
+inputs' hold in the shift mode stays unrepaired.
+
+On that same extraction the second round's shortening of the register
+tree's delay chain (six LVT buffers to four RVT) took the worst setup from
+-72.3 to -79.7 ps and the worst hold from -12.1 to -14.9 ps, and thinning
+the hold buffers took setup to -36.5 ps with hold unchanged. The bank's
+second round now neither shortens the chain nor thins, and its fix round
+reads the second round's database (the third round is gone).
+
+Sign-off's IR drop check alone (``signoff run --only ir``, on a copy of the
+bank's configuration that names that round's database) read 0.219% on VDD
+(1.54 mV at ``delaybuf_33_clk``) and 0.188% on VSS, against 0.6%, on the
+M5 straps at 2.7 um; the bank of 41f0848 read 0.74% and 0.78% at 5.4 um.
+
+Nothing of this run is signed off.

@@ -79,3 +79,4 @@ bank-route-8,hsf_bank,global route on the RTL of ece08db; detailed route running
 bank-route-9,hsf_bank,detailed route (0 markers) on the RTL of 9aa0342; first ECO round not finished (its build was lost),-20.5,,-19.6,0,0,,42752,bank_route_9.rst
 bank-route-10,hsf_bank,detailed route on the fixed core (0 markers; first ECO round running at landing); figures on the route's extraction,-33.1,,-22.1,0,0,,42424,bank_route_10.rst
 top-outline-3,hsf_top,global route (probe; bank views after the bank's tree; top RTL of 41f0848),-20.4,-350.5,-27.6,0,not run,,32696,top_outline_3.rst
+top-outline-4,hsf_top,global route (probe; bank views from bank-route-10's detailed route; top RTL of 11b0007),-28.2,-2065.9,10.0,0,not run,,,top_outline_4.rst
