@@ -141,51 +141,60 @@ proc pull_output_gates {bound_ps margin_ps} {
     }
     set registers [lmap register $registers {lindex [get_cells [$register getName]] 0}]
     set names [lmap register $registers {get_full_name $register}]
-    set fits 1
+    # The checks run cheapest first, and the first that fails ends the gate's turn.
+    set refusal ""
     set enable [get_pins $gate_name/ENA]
     if {[get_property $enable slack_max] < $worst_gain + 15.0} {
-      puts "skew: $gate_name enable keeps [format %.1f [get_property $enable slack_max]] ps of setup"
-      set fits 0
+      set refusal "its enable keeps [format %.1f [get_property $enable slack_max]] ps of setup"
     }
     foreach register $registers {
+      if {$refusal ne ""} break
       set name [get_full_name $register]
       set clock_pin [$register find_pin CLK]
-      if {[dict exists $ports $name] && [dict exists $arrivals $clock_pin]} {
-        dict for {corner arrival} [dict get $arrivals $clock_pin] {
-          if {($arrival - [dict get $means $corner]) * 1e12 - [dict get $gain $corner] < -$limit} {
-            puts "skew: $name would come [format %.1f [expr {($arrival - [dict get $means $corner]) * 1e12 - [dict get $gain $corner]}]] ps from the mean at $corner"
-            set fits 0
-          }
+      if {![dict exists $ports $name] || ![dict exists $arrivals $clock_pin]} continue
+      dict for {corner arrival} [dict get $arrivals $clock_pin] {
+        set offset [expr {($arrival - [dict get $means $corner]) * 1e12 - [dict get $gain $corner]}]
+        if {$offset < -$limit} {
+          set refusal "$name would come [format %.1f $offset] ps from the mean at $corner"
+          break
         }
       }
+    }
+    foreach register $registers {
+      if {$refusal ne ""} break
+      set name [get_full_name $register]
       foreach data_name {D SI} {
         set pin [$register find_pin $data_name]
         if {$pin ni {NULL {}} && [get_property $pin slack_max] < $worst_gain + 15.0} {
-          puts "skew: $name/$data_name keeps [format %.1f [get_property $pin slack_max]] ps of setup"
-          set fits 0
+          set refusal "$name/$data_name keeps [format %.1f [get_property $pin slack_max]] ps of setup"
+          break
         }
       }
+    }
+    foreach register $registers {
+      if {$refusal ne ""} break
+      set name [get_full_name $register]
       foreach output {Q QN} {
         set pin [$register find_pin $output]
         if {$pin in {NULL {}} || [get_property $pin slack_min] >= $worst_gain + 5.0} continue
         foreach path [find_timing_paths -path_delay min -from $pin -group_path_count 100 -endpoint_path_count 1 -slack_max [expr {$worst_gain + 5.0}]] {
           set end [$path pin]
+          set slack [format %.1f [expr {[$path slack] * 1e12}]]
           if {[$end is_top_level_port]} {
-            puts "skew: $name/$output reaches [get_full_name $end] with [format %.1f [expr {[$path slack] * 1e12}]] ps of hold"
-            set fits 0
-            continue
+            set refusal "$name/$output reaches [get_full_name $end] with $slack ps of hold"
+            break
           }
-          set end_name [get_full_name [$end instance]]
-          if {$end_name in $names} continue
+          if {[get_full_name [$end instance]] in $names} continue
           if {[get_property $end slack_max] < 50.0} {
-            puts "skew: $name/$output reaches [get_full_name $end] with [format %.1f [expr {[$path slack] * 1e12}]] ps of hold and [format %.1f [get_property $end slack_max]] ps of setup"
-            set fits 0
+            set refusal "$name/$output reaches [get_full_name $end] with $slack ps of hold and [format %.1f [get_property $end slack_max]] ps of setup"
+            break
           }
         }
+        if {$refusal ne ""} break
       }
     }
-    if {!$fits} {
-      puts "skew: $gate_name ([llength $registers] registers) has no room to come [format %.1f $worst_gain] ps earlier"
+    if {$refusal ne ""} {
+      puts "skew: $gate_name ([llength $registers] registers) stays, since $refusal"
       continue
     }
     set feed_input [[$feed findITerm A] getNet]
