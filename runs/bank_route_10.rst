@@ -157,4 +157,86 @@ bank's configuration that names that round's database) read 0.219% on VDD
 (1.54 mV at ``delaybuf_33_clk``) and 0.188% on VSS, against 0.6%, on the
 M5 straps at 2.7 um; the bank of 41f0848 read 0.74% and 0.78% at 5.4 um.
 
-Nothing of this run is signed off.
+The first round without the flow-only SDC added 124 hold buffers, ended
+its repairs at -4.0 ps of setup and -11.2 ps of hold as before, and routed
+to 0 markers in nine passes (about 50 minutes at 8 threads). On its
+extraction the second round read -14.2 ps of setup and -12.3 ps of hold
+before its repairs. Its first try stopped on an assertion in OpenSTA's
+graph while ``pull_output_gates`` looked at the sro gate that the first
+round had moved, after the port skew check had refused it (-45.9 ps at
+SS); the checks now stop at the first refusal, and the second try went on.
+That reorder leaves the outcome for a gate that passes every check, as the
+sro gate did in the first round, unchanged, so the first round's database
+was kept and its stamp renewed rather than routed again.
+
+The second round (``13_eco2``) left -9.9 ps of setup at ``xb_exp_addr[30]``
+and -12.3 ps of hold at ``lookup_in_addr[30]`` after its repairs, and routed
+285 nets again to 0 markers. The fix round (``13_eco4``, all three corners)
+made 256 fixes for hold and 6 for setup: the output registers of
+``xb_exp_addr[30]``, ``xb_exp_addr[28]``, ``xb_exp_presence[9]`` and
+``xb_sro_valid[0,1,3]`` went from SDFHx1 to SDFHx4 SLVT, +43 to +52 ps
+each; the input registers' hold misses came to -3.5 to +2.8 ps, each
+stopped by the fix's 6 ps setup floor. It ended at 2.8 ps of setup and
+-5.9 ps of hold on its own timing, and routed to 0 markers in about
+80 minutes. The fill stage's reports (functional mode, on the stage's own
+extraction): setup -7.2 ps at SS (``xb_bi_valid``, TNS -16.1 ps), hold
+-6.4 ps at SS and -7.8 ps at FF, 42,570 cells, 6,544 flops, 2.4% SLVT.
+
+Sign-off (``bank-signoff-10``)
+------------------------------
+
+``signoff run signoff/hsf_bank.toml -j 10`` on this run's fill database
+and GDS ended in ``SIGNOFF FAIL``, on the slack check (28 of 36 items) and
+the record (16 of 22: cell area 6,383 um\ :sup:`2`, 35,541 cells at
+synthesis, 27,856 timed endpoints, 384,730 um of wire and 50.85 mW against
+the layout of record's, and the hold slack). The other 27 checks passed:
+DRC (258 rules), LVS, routing, equivalence, the SDC checks, the bench,
+gate-level simulation, mutants, coverage, power, IR drop (VDD 0.218% at
+``delaybuf_33_clk``, VSS 0.174%, against 0.6%) and the clocks, whose port
+skew was 29.0 ps at SS (``u_update.sro_valid[1]``, against 44.4 ps) and
+whose clock slew was 49.2 ps at TT (against 60). The slack check's
+misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Worst
+     - Endpoints
+   * - ``output_setup/func/SS``
+     - -7.2 ps, ``u_victims.bi_valid`` to ``xb_bi_valid``
+     - 2 of 237
+   * - ``setup/func/SS``
+     - -5.6 ps, ``xb_cmd_presence[2]`` to ``command_in_presence[2]``
+     - 2
+   * - ``hold/func/SS``
+     - -6.4 ps, ``u_export.exp_presence[9]`` (QN) to the scan input of
+       ``u_lookup_fifo.g_entry[1].data[40]``
+     - 1
+   * - ``hold/func/TT``
+     - -5.8 ps, ``xb_cmd_addr[33]`` to ``command_in_addr[33]``
+     - 34
+   * - ``hold/func/FF``
+     - -7.8 ps, ``xb_sli_addr[19]`` to ``lookup_in_addr[19]``
+     - 95
+   * - ``hold/shift/SS``, ``TT``, ``FF``
+     - -10.4, -16.8 and -17.8 ps, ``xb_sri_valid[2]`` to
+       ``u_rspq.late_valid[2]``
+     - 26, 118 and 199
+
+The functional hold misses are the input registers of the link ports,
+whose budget leaves 200 ps between the earliest and latest arrival; the
+register tree and the tree that clocks the reference register part at the
+clock port, so the 5% derates on both, about 40 ps at SS and 22 ps at FF,
+come off that window, and every hold buffer costs these paths about twice
+its FF delay at SS. On 41f0848 the second round's shortening of the
+register tree's delay chain (RVT, whose delay falls more from SS to FF) had
+cleared exactly these; this run took it out on the strength of a worst
+hold that moved from -12.1 to -14.9 ps before the round's repairs, on a
+database spoilt by the flow-only SDC, without looking at which endpoints
+missed. That judgement was wrong: the shortening should come back, and be
+judged after the round's repairs. The one ``hold/func/SS`` miss comes from
+the fix round's own upsizing of ``u_export.exp_presence[9]``, which had
+0.1 ps of setup: its faster output took a scan neighbour's hold to
+-6.4 ps at SS, which the fix's checks let through (why was not looked
+into). The shift-mode misses are the result inputs, as above.

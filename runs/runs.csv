@@ -77,6 +77,7 @@ bank-route-7,hsf_bank,detailed route (0 markers) on the RTL of 36343ff; first EC
 one-class-probe-3,hsf_bank,synthesis (set cache with an insert engine; runs/probes/set_cache_3.patch; limits met in the bench; -298.5 ps before wires),-298.5,-449961,,not run,not run,,49003,rebuild_one_class_3.rst
 bank-route-8,hsf_bank,global route on the RTL of ece08db; detailed route running at landing,-56.6,-1147.6,-25.7,0,not run,,,bank_route_8.rst
 bank-route-9,hsf_bank,detailed route (0 markers) on the RTL of 9aa0342; first ECO round not finished (its build was lost),-20.5,,-19.6,0,0,,42752,bank_route_9.rst
-bank-route-10,hsf_bank,detailed route on the fixed core (0 markers; first ECO round running at landing); figures on the route's extraction,-33.1,,-22.1,0,0,,42424,bank_route_10.rst
+bank-route-10,hsf_bank,GDS on the fixed core: detailed route and three ECO rounds to 0 markers; figures from the fill stage's report (SS setup and TNS; FF hold),-7.2,-16.1,-7.8,0,0,6383,42570,bank_route_10.rst
 top-outline-3,hsf_top,global route (probe; bank views after the bank's tree; top RTL of 41f0848),-20.4,-350.5,-27.6,0,not run,,32696,top_outline_3.rst
 top-outline-4,hsf_top,global route (probe; bank views from bank-route-10's detailed route; top RTL of 11b0007),-28.2,-2065.9,10.0,0,not run,,,top_outline_4.rst
+bank-signoff-10,hsf_bank,sign-off of bank-route-10: SIGNOFF FAIL on slack and record alone (output setup -7.2 ps; hold -7.8 ps at FF in func and -17.8 ps at FF in shift),-7.2,,-17.8,0,0,6383,42570,bank_route_10.rst
