@@ -185,6 +185,12 @@ extraction): setup -7.2 ps at SS (``xb_bi_valid``, TNS -16.1 ps), hold
 Sign-off (``bank-signoff-10``)
 ------------------------------
 
+.. image:: hsf_bank_route_10.png
+   :width: 60%
+
+The bank's GDS after fill (``scripts/gds_picture.py``): the four SRAMs on
+the west and south, the logic over and east of them.
+
 ``signoff run signoff/hsf_bank.toml -j 10`` on this run's fill database
 and GDS ended in ``SIGNOFF FAIL``, on the slack check (28 of 36 items) and
 the record (16 of 22: cell area 6,383 um\ :sup:`2`, 35,541 cells at
