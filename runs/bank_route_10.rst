@@ -188,8 +188,8 @@ Sign-off (``bank-signoff-10``)
 .. image:: hsf_bank_route_10.png
    :width: 60%
 
-The bank's GDS after fill (``scripts/gds_picture.py``): the four SRAMs on
-the west and south, the logic over and east of them.
+The bank's GDS after fill (``scripts/gds_picture.py``): the four SRAMs (dark)
+in the south-west, the logic above and east of them.
 
 ``signoff run signoff/hsf_bank.toml -j 10`` on this run's fill database
 and GDS ended in ``SIGNOFF FAIL``, on the slack check (28 of 36 items) and
