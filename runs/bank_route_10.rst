@@ -240,8 +240,13 @@ register tree's delay chain (RVT, whose delay falls more from SS to FF) had
 cleared exactly these; this run took it out on the strength of a worst
 hold that moved from -12.1 to -14.9 ps before the round's repairs, on a
 database spoilt by the flow-only SDC, without looking at which endpoints
-missed. That judgement was wrong: the shortening should come back, and be
-judged after the round's repairs. The one ``hold/func/SS`` miss comes from
+missed. Whether it helps on this tree is open: in OpenROAD on this run's
+fill database with its extraction (SS and FF loaded, ``scan_en`` at 0,
+before any repair), shortening the chain took the hold misses from input
+ports from 105 to 68 but their worst from -8.4 to -12.3 ps, all hold misses
+from 107 to 269 (worst -22.2 ps, scan and data inputs of the FIFOs, which
+have setup room) and setup misses from 4 to 6. It has to be judged after a
+round's repairs. The one ``hold/func/SS`` miss comes from
 the fix round's own upsizing of ``u_export.exp_presence[9]``, which had
 0.1 ps of setup: its faster output took a scan neighbour's hold to
 -6.4 ps at SS, which the fix's checks let through (why was not looked
